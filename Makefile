@@ -25,10 +25,11 @@ SDC := $(FLOW_SDC) constraints/nhr_common.sdc constraints/nhr_tester.sdc
 all: finish
 
 # A stage's key holds the hashes of its inputs and is rewritten only when they change,
-# so make reruns a stage on a change of content and never on a date alone.
+# so make reruns a stage on a change of content and never on a date alone. Stage files are named
+# without the build folder, so a moved folder keeps its keys.
 define key
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | sed 's|$(BUILD)/||' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -220,6 +220,8 @@ Tables
 
 The tables live in SRAM and survive a core reset. Software reaches them through the window registers. Bit fields of the object and route words are given below. Bits not listed are reserved.
 
+The SRAM contents are unknown after power-up and after a BIST run. Before it sets enable, software must write every object row (an unused object gets a word with its valid bit clear), every route row that an object, an event or a recursive route names, and every trie node that a lookup can reach. A resync marks all ``NUM_OBJECTS`` objects, so an object row left unwritten can send a swap with random contents.
+
 Object word (object table, ``NUM_OBJECTS`` rows, bank object[1:0], row object[9:2]):
 
 .. list-table::

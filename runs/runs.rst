@@ -71,3 +71,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - not run
      - not run
      - not run
+   * - 2026-12-23-repair-768
+     - repair at placement
+     - -24.9
+     - -1.1
+     - 0.0
+     - not run
+     - not run
+     - 28,597 (54%)

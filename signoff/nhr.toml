@@ -2,10 +2,13 @@ include = "signoff/nhr.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
+[vars]
+stages = "build/nhr"
+
 [files]
-synth = "build/nhr/synth.v"
-odb = "build/nhr/final.odb"
-gds = "build/nhr/final.gds"
+synth = "$stages/synth.v"
+odb = "$stages/final.odb"
+gds = "$stages/final.gds"
 
 [[mode]]
 name = "func"

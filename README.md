@@ -6,14 +6,14 @@ Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge rout
 
 The picture is the detailed placement of run `2026-12-23-outline-768`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. The RTL, reference model and testbench are complete and every bench run passes; the flow reaches detailed placement at the final outline, and an earlier netlist at 1,024 objects was taken through timing repair, clock tree and global route with no overflow. Timing is not closed (placed WNS -531 ps at SS before repair), detailed routing has not finished, and no whole sign-off run has been made. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The RTL, reference model and testbench are complete and every bench run passes; the flow reaches detailed placement at the final outline, and an earlier netlist at 1,024 objects was taken through timing repair, clock tree and global route with no overflow. Placed timing is within 5% of the period (WNS -24.9 ps at SS after repair), but routing has not finished at this outline and no whole sign-off run has been made. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, WNS no worse than -59 ps after placement | -531 ps before repair; -201 ps after repair at 1,024 objects | `2026-12-23-outline-768`, `2026-12-22-repair` |
-| hold at FF | no negative slack | 0.0 ps after repair at placement, 1,024 objects | `2026-12-22-repair` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, WNS no worse than -59 ps after placement | -24.9 ps after timing repair at placement (-531 ps before it) | `2026-12-23-repair-768` |
+| hold at FF | no negative slack | 0.0 ps after repair at placement | `2026-12-23-repair-768` |
 | retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload`, `2026-12-23-bench-mutants` |
 | retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
 | relink rate (not held to a limit) | measured | 25.97 cycles a moved object | bench `test=single` |
@@ -21,7 +21,7 @@ The design is **not signed off**. The RTL, reference model and testbench are com
 | macros | 13 at their sizes, at least 18,114 um2 | 18,115 um2 by their LEF outlines | floorplan |
 | outline | 2:1, long edge north | core 325.08 x 162.54 um, die 333.72 x 166.86 um | `2026-12-23-outline-768` |
 | utilization | 53% | 53.0% after detailed placement | `2026-12-23-outline-768` |
-| SLVT share | at most 32% of cells | 15.6% after placement; 14.5% after repair at 1,024 objects | `2026-12-23-outline-768`, `2026-12-22-flow-to-route` |
+| SLVT share | at most 32% of cells | 15.7% after repair at placement | `2026-12-23-repair-768` |
 | scan | 16 chains within five flops | 16 chains of 553 to 554, 3 lockup latches | `2026-12-23-outline-768` |
 | cells | about 50,000 planned | 76,101 after synthesis at 768 objects (83,806 at 1,024) | `2026-12-23-outline-768` |
 | routing layers | signals on M1 to M7, M8 and M9 for power | global route with no overflow on M2 to M7 at 1,024 objects | `2026-12-22-flow-to-route` |
