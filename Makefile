@@ -21,7 +21,7 @@ FLOW_LIB := flow/lib.tcl $(FLOW_SETUP)
 SDC := $(FLOW_SDC) constraints/nhr_common.sdc constraints/nhr_tester.sdc
 
 .PHONY: all synth floorplan place_global place repair cts grt route finish picture clock-report signoff \
-	ci-flow ci check-floorplan check-layout early cases clean FORCE
+	ci-flow ci check-floorplan check-layout early cases scan-def scan-sim xprop-sim clean FORCE
 all: finish
 
 # A stage's key holds the hashes of its inputs and is rewritten only when they change,
@@ -150,6 +150,23 @@ ci:
 	$(MAKE) check-floorplan || status=1; \
 	exit $$status
 
+# scan-chain definition, scan shift simulation and four-state reset simulation on a netlist with chains
+SCAN_DB ?= $(BUILD)/final.odb
+NETLIST ?= $(BUILD)/final.v
+SCAN_DEF ?= $(BUILD)/nhr_chains.txt
+
+scan-def: $(SCAN_DB)
+	SCAN_DB=$< SCAN_DEF=$(SCAN_DEF) $(OPENROAD) scripts/scan_chains.tcl 2>&1 | tee $(BUILD)/scan_chains.log | \
+	  grep -E "^scan chains|FAILED|^  "
+
+scan-sim: scan-def $(NETLIST)
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(NETLIST) --chains $(SCAN_DEF) --work $(BUILD)/scan_sim \
+	  --threads $(THREADS)
+
+xprop-sim: $(BUILD)/synth.v $(NETLIST)
+	$(PYTHON_EXE) scripts/xprop_sim.py --netlist $(BUILD)/synth.v --work $(BUILD)/xprop_synth
+	$(PYTHON_EXE) scripts/xprop_sim.py --netlist $(NETLIST) --work $(BUILD)/xprop_final
+
 # each recorded case must make its check fail with the expected message
 cases: $(BUILD)/place_global.odb $(BUILD)/place.odb $(BUILD)/cts.odb
 	@for case in tests/cases/*.tcl; do \
@@ -167,8 +184,12 @@ cases: $(BUILD)/place_global.odb $(BUILD)/place.odb $(BUILD)/cts.odb
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish
-	signoff run signoff/nhr.toml --out build/signoff/full
-	$(MAKE) check-floorplan check-layout clock-report CLOCK_DB=$(BUILD)/final.odb
+	@status=0; \
+	signoff run signoff/nhr.toml --out build/signoff/full || status=1; \
+	for check in check-floorplan check-layout clock-report scan-def scan-sim xprop-sim; do \
+	  $(MAKE) $$check CLOCK_DB=$(BUILD)/final.odb || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
