@@ -32,7 +32,7 @@ module nhr_tb;
   wire  [31:0] axi_rdata;
   wire  [1:0]  axi_rresp;
   logic        tck = 0;
-  logic        trst_n = 0;
+  logic        trst_n = 1;
   logic        tap_tms = 1;
   logic        tap_tdi = 0;
   wire         tap_tdo;
@@ -874,6 +874,15 @@ module nhr_tb;
         level0_written[row] = 0;
       end
     end
+
+    // a load starts from unknown SRAM, and a deeper row that it leaves out is reached by no
+    // pointer, so that row is recorded as empty and written once a pointer reaches it
+    if (!trie_written) begin
+      foreach (written_levels[level, row, i]) begin
+        written_levels[level][row][i] = '0;
+      end
+    end
+
     foreach (model.prefixes[i]) begin
       int first;
       int span;
@@ -925,18 +934,18 @@ module nhr_tb;
     axi_flush();
   endtask
 
-  // Writes the model's tables through the window while the tracker is disabled. Rows that no
-  // lookup or walk reaches are skipped unless all_objects asks for every object row.
-  task automatic load_tables(int route_rows, bit all_objects);
+  // Writes the model's tables through the window while the tracker is disabled. The SRAMs
+  // hold unknown data after power-up and after BIST, and a resync marks every object, so every
+  // object row is written, unused ones with valid clear. Route and trie rows that no object,
+  // event or lookup reaches are left out.
+  task automatic load_tables(int route_rows);
     trie_written = 0;
     write_trie_rows(0);
     for (int r = 0; r < route_rows; r++) begin
       win_post_row(TABLE_ROUTE, r, model.table_word(TABLE_ROUTE, r));
     end
     for (int o = 0; o < NUM_OBJECTS; o++) begin
-      if (all_objects || model.objects[o].valid) begin
-        win_post_row(TABLE_OBJECT, o, model.table_word(TABLE_OBJECT, o));
-      end
+      win_post_row(TABLE_OBJECT, o, model.table_word(TABLE_OBJECT, o));
     end
     axi_flush();
     write_unresolved_list();
@@ -1241,11 +1250,18 @@ module nhr_tb;
     forget_staging();
   endtask
 
+  // trst_n starts high so that the TAP flops see a falling edge, as they reset only on one
+  // in simulation. All three resets are held for the 40 ns that trst_n needs.
   task automatic startup();
+    realtime start;
+    start = $realtime;
     rst_n = 0;
     aresetn = 0;
     trst_n = 0;
     wait_cycles(16);
+    while ($realtime - start < 40.0) begin
+      wait_cycles(1);
+    end
     rst_n = 1;
     aresetn = 1;
     trst_n = 1;
@@ -1614,13 +1630,13 @@ module nhr_tb;
 
   // bring-up common to every run: reset, load, enable
 
-  task automatic bring_up(int route_rows, bit all_objects, bit resync = 0);
+  task automatic bring_up(int route_rows, bit resync = 0);
     model.build_trie();
     model.settle();
     startup();
     reg_expect(REG_ID, ID_VALUE, "ID after reset");
     reg_expect(REG_STATUS, 32'h0, "STATUS enabled bit after reset", 32'h1);
-    load_tables(route_rows, all_objects);
+    load_tables(route_rows);
     begin_phase();
     enable_tracker(resync);
   endtask
@@ -1699,7 +1715,7 @@ module nhr_tb;
     watchdog_cycles = 200000;
     swap_ready_percent = 100;
     build_workload();
-    bring_up(256, 1);
+    bring_up(256);
     for (int o = 0; o < NUM_OBJECTS; o++) begin
       check(int'(model.objects[o].route) == route_of[o] && model.objects[o].resolved,
             $sformatf("workload set-up: object %0d resolves to %0d, meant %0d", o, model.objects[o].route, route_of[o]));
@@ -1801,7 +1817,7 @@ module nhr_tb;
         moving++;
       end
     end
-    bring_up(RELINK_ROUTES + 1, 1);
+    bring_up(RELINK_ROUTES + 1);
 
     // one route holds every object
     begin_phase();
@@ -1979,7 +1995,7 @@ module nhr_tb;
 
   task automatic reload(int route_rows);
     model.build_trie();
-    load_tables(route_rows, 0);
+    load_tables(route_rows);
   endtask
 
   // fault injected over AXI4-Lite: macro 12 (trie level 6), row 43, at the top of the TAP register
@@ -2337,7 +2353,7 @@ module nhr_tb;
     int transfer;
     watchdog_cycles = 100000;
     small_table(40, 8);
-    bring_up(8, 0);
+    bring_up(8);
 
     // core reset alone in mid-traffic, AXI and TAP busy beside it
     axi_traffic = 1;
@@ -2608,7 +2624,7 @@ module nhr_tb;
       unresolved.push_back(40 + i);
     end
     manual_route(40, 32'hC8000000, 8, 20'h0C800, 0);
-    bring_up(64, 1);
+    bring_up(64);
     reg_expect(REG_UNRES_LIST, unresolved_list_value(), "UNRES_LIST after load");
 
     // core reset close to a clock edge while the updater writes
@@ -2724,7 +2740,7 @@ module nhr_tb;
     // latency: one object alone on its route
     add_route(28, 20'h02800);
     add_object(400, address_in_route(28));
-    bring_up(32, 0);
+    bring_up(32);
 
     // five deep: the walk at depth 3 is skipped, the route word still changes
     begin_phase();
@@ -2879,7 +2895,7 @@ module nhr_tb;
     end
     model.build_trie();
     model.settle();
-    bring_up(16, 0);
+    bring_up(16);
     swap_ready_percent = 50;
 
     // refused events change nothing and still count as accepted; object 600 is written as not valid
@@ -3106,7 +3122,7 @@ module nhr_tb;
       model.routes[28 + i].recursive = 1;
       model.routes[28 + i].next_hop = 10'(i);
     end
-    bring_up(48, 0);
+    bring_up(48);
     swap_ready_percent = 35;
     axi_ready_percent = 60;
 
@@ -3274,7 +3290,7 @@ module nhr_tb;
       add_object(90 + 2 * i, {8'(100 + i), 8'h01, 16'h0101});
       add_object(91 + 2 * i, {8'(100 + i), 8'h81, 16'h0101});
     end
-    bring_up(128, 0);
+    bring_up(128);
     check_swap_counts = 0;
     check_depths = 0;
     swap_ready_percent = 90;
