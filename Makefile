@@ -21,7 +21,7 @@ FLOW_LIB := flow/lib.tcl $(FLOW_SETUP)
 SDC := $(FLOW_SDC) constraints/nhr_common.sdc constraints/nhr_tester.sdc
 
 .PHONY: all synth floorplan place_global place repair cts grt route finish picture clock-report signoff \
-	ci-flow ci check-floorplan check-layout early cases scan-def scan-sim xprop-sim clean FORCE
+	ci-flow ci check-floorplan check-layout early cases views scan-def scan-sim xprop-sim clean FORCE
 all: finish
 
 # A stage's key holds the hashes of its inputs and is rewritten only when they change,
@@ -119,6 +119,15 @@ $(BUILD)/layout.png: $(BUILD)/final.odb scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(BUILD)/final.gds --out $@ \
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
+# hand-off views: GDS, LEF, netlist and SPEF come from the finish stage, Liberty from one session a corner
+$(BUILD)/views/$(BLOCK)_slow.lib $(BUILD)/views/$(BLOCK)_fast.lib: $(BUILD)/views/$(BLOCK)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	rm -f $@
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || { tail -5 $(BUILD)/views_$*.log; exit 1; }
+
+views: $(BUILD)/views/$(BLOCK)_slow.lib $(BUILD)/views/$(BLOCK)_fast.lib
+	cp $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/views/
+	cp constraints/*.sdc $(BUILD)/views/
+
 finish: $(BUILD)/final.odb $(BUILD)/layout.png
 picture: $(BUILD)/layout.png
 
@@ -183,7 +192,7 @@ cases: $(BUILD)/place_global.odb $(BUILD)/place.odb $(BUILD)/cts.odb
 # the whole flow from a clean checkout, sign-off, then the project's own checks
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) finish
+	$(MAKE) finish views
 	@status=0; \
 	signoff run signoff/nhr.toml --out build/signoff/full || status=1; \
 	for check in check-floorplan check-layout clock-report scan-def scan-sim xprop-sim; do \

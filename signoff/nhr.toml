@@ -120,5 +120,9 @@ load_ff = 10
 # bumps on a 50 um pitch, VDD and VSS in a checkerboard, each on its own net's M9 strap
 # the feed points are copied from build/nhr/bumps.csv, which flow/nhr/pdn.tcl writes
 [power]
+# the full-table change, from the first event accepted to the last swap
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [["M9", 43.660, 33.430], ["M9", 43.660, 133.430], ["M9", 93.660, 83.430], ["M9", 143.660, 33.430], ["M9", 143.660, 133.430], ["M9", 193.660, 83.430], ["M9", 243.660, 33.430], ["M9", 243.660, 133.430], ["M9", 293.660, 83.430]]
 sources.VSS = [["M9", 40.060, 83.430], ["M9", 90.060, 33.430], ["M9", 90.060, 133.430], ["M9", 140.060, 83.430], ["M9", 190.060, 33.430], ["M9", 190.060, 133.430], ["M9", 240.060, 83.430], ["M9", 290.060, 33.430], ["M9", 290.060, 133.430]]
