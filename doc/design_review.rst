@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test on the RTL. The bench has not yet been run on a netlist.
+The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-3 were found in the implementation and are entered the same way.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ The plan was reviewed before any design work, against the requirements alone and
      - serious
      - Trie level 0 sits in the hub and takes address[31:24] from the object macro's output in the read cycle. The re-read runs beside the route read, which gives the 12 stages in Plan, Dequeue to swap.
      - Bench check that an uncontended object takes at most 12 cycles from dequeue to swap. Placed timing of the bank-to-level-0 and level-to-level paths.
-     - bench passes (``recursion``, 24 cycles against 25); placed timing open
+     - bench passes (``recursion``, 24 cycles against 25); placed timing met (-24.9 ps, run ``2026-12-23-repair-768``); routed timing open (-301 ps, run ``2026-12-23-full-pass``)
    * - DR-2
      - An event that moved recursive route R2 from object O1 to O4 kept O1's adjacency, so the walk found no change and O4 never learned that it carries R2.
      - serious
@@ -42,7 +42,7 @@ The plan was reviewed before any design work, against the requirements alone and
      - serious
      - Bank on route[0]. Each route bank then takes 1,049 accesses (Plan, Throughput budget).
      - Workload run with routes numbered densely from 0, ``FIGURE cycles_per_object`` at most 2.0.
-     - bench passes (``workload``, 1.742 cycles per object)
+     - bench passes (``workload``, 1.79 cycles per object)
    * - DR-6
      - A single lane walking one list of 1,024 objects needs 2,048 cycles before any conflict, about 2.4 cycles an object with the walker last in priority.
      - serious
@@ -84,13 +84,13 @@ The plan was reviewed before any design work, against the requirements alone and
      - serious
      - The TAP controller and instruction register are non-scan flip-flops with ``trst_n`` as an asynchronous reset.
      - Bench case that resets the TAP with ``tck`` stopped and shifts an instruction from the first edge. Four-state simulation after reset.
-     - bench passes (``resets``)
+     - bench passes (``resets``); four-state simulation passes on the synthesized and the final netlist (run ``2026-12-23-full-pass``)
    * - DR-13
      - Port budgets applied only at speed, so scan, functional and TAP ports were unconstrained in ``shift`` and the chain ends escaped the hold check at FF.
      - serious
      - Port budgets apply in all four modes, and the scan ports have their own delays (Plan, Timing plan).
      - ``signoff run --early`` and the full run in ``shift``, with no unconstrained endpoint.
-     - early sign-off passes in every mode; full run not made
+     - early sign-off passes in every mode; in the full run ``constrained`` passes in all four modes, and hold in ``shift`` misses by 57 ps from ``aresetn`` (run ``2026-12-23-full-pass``)
    * - DR-14
      - In a recursion chain deeper than four, the route at depth 3 kept its old adjacency, and software had no way to start the missed walk.
      - serious
@@ -133,3 +133,21 @@ The plan was reviewed before any design work, against the requirements alone and
      - ``UNRES_LIST`` makes the head and tail readable, and writable while the tracker is disabled, or held and idle. Software writes it after a core reset or a table load, before enable.
      - Bench case with object 40 unresolved, ``rst_n`` alone, ``UNRES_LIST`` restored, a covering prefix added and the unresolved list walked, checking object 40's swap.
      - bench passes (``resync``)
+   * - IM-1
+     - Gate-level simulation from random starts failed the ``resets`` and ``bist`` runs. The bench wrote only the valid object rows before a resync, so unwritten rows holding random contents sent swaps, and it released ``trst_n`` without a falling edge.
+     - serious
+     - The interface specification states that the SRAM contents are unknown after power-up and after BIST, and that software writes every object row before enable. The bench writes every row and holds every reset for its minimum length.
+     - Gate-level simulation of every run on the synthesized netlist from three random starts and from all ones.
+     - passes on the synthesized netlist (run ``2026-12-23-full-pass``)
+   * - IM-2
+     - A leaving capture slot of the updater shifted the younger slots, so the execute decision drove the enable of about 800 flip-flops, 470 ps of negative slack at global route.
+     - serious
+     - The slots form a ring with a one-hot head, and a capture writes the tail slot with an enable from registers alone.
+     - Bench runs on the new RTL, and timing up to global route.
+     - bench passes; -201 ps at global route against -231 ps before (run ``2026-12-23-slot-ring``); routed timing open
+   * - IM-3
+     - The interface gave ``scan_out`` as zero, which holds only in the RTL, so the bench failed every run on the final netlist in its first cycle.
+     - minor
+     - Outside ``shift`` the value of ``scan_out`` is not specified.
+     - Gate-level simulation of every run on the final netlist.
+     - open: fails on the final netlist of run ``2026-12-23-full-pass`` until the bench drops its check

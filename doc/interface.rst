@@ -125,7 +125,7 @@ Ports
      - in, out
      - 16
      - ``clk``
-     - scan chain ends; ``scan_out`` is zero in the RTL and is connected when the chains are stitched
+     - scan chain ends; outside ``shift`` the value of ``scan_out`` is not specified (zero in the RTL, the last flip-flop of each chain once the chains are stitched)
 
 Event word
 ----------
@@ -298,7 +298,7 @@ A walk stops at the end of the list, where the link's valid bit is clear. A walk
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Writes honour ``axi_wstrb``. A read of an unmapped address returns zero with OKAY, and a write to it is ignored with OKAY. ``RO`` registers ignore writes. Counters are 32 bits, stop at their maximum and clear on a write of any value. An event counted in the cycle of the clearing write is kept, so the counter reads 1 afterwards. Registers marked ``clk`` are held in the core domain and read across the synchronous crossing. While the core is in reset, as seen after its reset synchronizer, an access to them returns SLVERR and has no effect.
+Registers are 32 bits wide at word addresses. Address bits 1 and 0 are ignored, so an access selects the whole word that holds its address. Writes honour ``axi_wstrb``. A read of an unmapped address returns zero with OKAY, and a write to it is ignored with OKAY. ``RO`` registers ignore writes. Counters are 32 bits, stop at their maximum and clear on a write of any value. An event counted in the cycle of the clearing write is kept, so the counter reads 1 afterwards. Registers marked ``clk`` are held in the core domain and read across the synchronous crossing. While the core is in reset, as seen after its reset synchronizer, an access to them returns SLVERR and has no effect.
 
 .. list-table::
    :header-rows: 1

@@ -79,3 +79,19 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - not run
      - not run
      - 28,597 (54%)
+   * - 2026-12-23-full-pass
+     - GDS and the whole sign-off run, SIGNOFF FAIL with 20 checks passed
+     - -301.4
+     - -508.5
+     - -3.3 (-57.1 in ``shift``)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 29,131 (55.1%)
+   * - 2026-12-23-slot-ring
+     - global route, RTL with the ring of capture slots
+     - -201.4
+     - -179.1
+     - 0.0
+     - 0
+     - not run
+     - 29,152 (55%)

@@ -49,6 +49,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from the aclk tree to the clk tree"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is one 32-bit word, so the byte offset within the word selects nothing and axi_wstrb gives the bytes written"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -81,15 +86,16 @@ to = ["u_mbist.u_tap_sync.capture*"]
 reason = "start and abort requests are toggles held until the next TAP update, far longer than two core cycles"
 
 # clk into tck
+# the BIST result registers take the names of the nets that leave u_mbist
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.*"]
+from = ["bist_done_reg", "bist_pass_reg", "bist_running_reg"]
 to = ["u_tap.u_status_sync.capture*"]
 reason = "running, done and pass are levels that stay put for a whole BIST run or until the next start"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.*"]
+from = ["bist_fail[*]_reg", "bist_first_addr[*]_reg"]
 to = ["u_tap.data_shift*"]
 gated_by = ["u_tap.u_status_sync.capture*"]
 reason = "fail and first_addr are stable while done is set, and the TAP captures them only behind the synchronized done"
