@@ -25,8 +25,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
-# hold; setup was repaired on the tree
+# setup, then hold, on routed parasitics
 estimate_parasitics -global_routing
+repair_timing -setup -max_utilization $repair_max_utilization -repair_tns $setup_endpoint_pct \
+  -max_iterations $setup_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization -verbose
 global_route -start_incremental
 detailed_placement

@@ -457,7 +457,7 @@ module nhr_updater #(
         issue_walks = !seq_active && ((issue_type == OP_RESULT && issue_route_claim) || (issue_type == OP_EVENT && !issue_refused));
     end
 
-    // pipeline: read in flight, then three capture slots, slot 0 executing
+    // pipeline: read in flight, then a ring of three capture slots, the head slot executing
     logic        read_valid;
     logic [3:0]  read_step;
     logic [9:0]  read_object;
@@ -478,6 +478,50 @@ module nhr_updater #(
     logic [SLOTS-1:0]        slot_soft;
     logic [SLOTS-1:0][127:0] slot_obj_word;
     logic [SLOTS-1:0][127:0] slot_route_word;
+    logic [SLOTS-1:0]        slot_head;
+    logic [SLOTS-1:0]        slot_tail;
+
+    // executing slot
+    // The slots form a ring, so a slot that leaves moves only the one-hot head. Shifting the words instead
+    // put the late execute decision on the enable of every slot flip-flop.
+    logic        exec_valid;
+    logic [3:0]  exec_step;
+    logic [9:0]  exec_object;
+    logic        exec_obj_claim;
+    logic [8:0]  exec_route;
+    logic        exec_route_claim;
+    logic        exec_route_read;
+    logic        exec_walks;
+    logic        exec_soft;
+    logic [127:0] exec_obj_word;
+    logic [127:0] exec_route_word;
+
+    always_comb begin
+        exec_valid = 1'b0;
+        exec_step = '0;
+        exec_object = '0;
+        exec_obj_claim = 1'b0;
+        exec_route = '0;
+        exec_route_claim = 1'b0;
+        exec_route_read = 1'b0;
+        exec_walks = 1'b0;
+        exec_soft = 1'b0;
+        exec_obj_word = '0;
+        exec_route_word = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+            exec_valid |= slot_head[s] & slot_valid[s];
+            exec_step |= {4{slot_head[s]}} & slot_step[s];
+            exec_object |= {10{slot_head[s]}} & slot_object[s];
+            exec_obj_claim |= slot_head[s] & slot_obj_claim[s];
+            exec_route |= {9{slot_head[s]}} & slot_route[s];
+            exec_route_claim |= slot_head[s] & slot_route_claim[s];
+            exec_route_read |= slot_head[s] & slot_route_read[s];
+            exec_walks |= slot_head[s] & slot_walks[s];
+            exec_soft |= slot_head[s] & slot_soft[s];
+            exec_obj_word |= {128{slot_head[s]}} & slot_obj_word[s];
+            exec_route_word |= {128{slot_head[s]}} & slot_route_word[s];
+        end
+    end
 
     // a younger read must not pass an older write to the same entry
     logic hazard;
@@ -522,15 +566,15 @@ module nhr_updater #(
         end
     end
 
-    // slot 0 is sure to leave this cycle unless it writes a route or pushes a walk
+    // the head slot is sure to leave this cycle unless it writes a route or pushes a walk
     always_comb begin
         done_hint = 1'b0;
-        if (slot_valid[0] && slot_step[0] == FIRST_PASS && !slot_soft[0]) begin
-            done_hint = (walk_room || !slot_walks[0]) && (!slot_route_claim[0] || !route_hint[slot_route[0][0]]) && !slot_yield;
+        if (exec_valid && exec_step == FIRST_PASS && !exec_soft) begin
+            done_hint = (walk_room || !exec_walks) && (!exec_route_claim || !route_hint[exec_route[0]]) && !slot_yield;
         end
     end
 
-    // an issue needs a free slot two cycles on, even if slot 0 stalls meanwhile
+    // an issue needs a free slot two cycles on, even if the head slot stalls meanwhile
     always_comb begin
         logic [2:0] used;
         used = {2'd0, read_valid};
@@ -548,16 +592,16 @@ module nhr_updater #(
     logic       issue_route_free;
     logic       issue_granted;
 
-    assign slot_claims = slot_valid[0] && (walk_room || !slot_walks[0]);
+    assign slot_claims = exec_valid && (walk_room || !exec_walks);
 
     always_comb begin
         slot_obj_bank = '0;
         slot_route_bank = '0;
-        if (slot_claims && slot_obj_claim[0]) begin
-            slot_obj_bank[slot_object[0][1:0]] = 1'b1;
+        if (slot_claims && exec_obj_claim) begin
+            slot_obj_bank[exec_object[1:0]] = 1'b1;
         end
-        if (slot_claims && slot_route_claim[0]) begin
-            slot_route_bank[slot_route[0][0]] = 1'b1;
+        if (slot_claims && exec_route_claim) begin
+            slot_route_bank[exec_route[0]] = 1'b1;
         end
     end
 
@@ -566,8 +610,8 @@ module nhr_updater #(
     assign issue_route_free = !issue_route_read || !slot_route_bank[issue_route[0]];
     // the banks are asked before the hazard check is known, so the compares stay off the path
     // into the resolver's dequeue. a read that the hazard then cancels costs one bank cycle, and
-    // none is asked while slot 0 waits for walk queue room, so a repeated one cannot starve the walker
-    assign issue_try = issue_valid && space && issue_obj_free && issue_route_free && (slot_claims || !slot_valid[0]);
+    // none is asked while the head slot waits for walk queue room, so a repeated one cannot starve the walker
+    assign issue_try = issue_valid && space && issue_obj_free && issue_route_free && (slot_claims || !exec_valid);
     assign issue_granted = (!issue_obj_read || obj_grant[issue_object[1:0]]) && (!issue_route_read || route_grant[issue_route[0]]);
     assign issue_go = issue_try && !hazard && issue_granted;
 
@@ -604,11 +648,11 @@ module nhr_updater #(
         end
     end
 
-    assign fast_ready = !probe_busy && !(read_valid && read_obj_claim && read_object == result_object) && !(slot_valid[0] && slot_route_claim[0] && slot_route[0] == result_route);
+    assign fast_ready = !probe_busy && !(read_valid && read_obj_claim && read_object == result_object) && !(exec_valid && exec_route_claim && exec_route == result_route);
 
-    // slot 0 and the swap step give their object bank and the swap port to a claimed result for one cycle
-    assign slot_swaps = (slot_valid[0] && slot_step[0] == FIRST_PASS && head_type == OP_RESULT) || (seq_active && int'(seq_step) == SWAP);
-    assign slot_yield = result_claim && (slot_swaps || (slot_valid[0] && slot_obj_claim[0] && slot_object[0][1:0] == result_object[1:0]));
+    // the head slot and the swap step give their object bank and the swap port to a claimed result for one cycle
+    assign slot_swaps = (exec_valid && exec_step == FIRST_PASS && head_type == OP_RESULT) || (seq_active && int'(seq_step) == SWAP);
+    assign slot_yield = result_claim && (slot_swaps || (exec_valid && exec_obj_claim && exec_object[1:0] == result_object[1:0]));
     assign slot_go = slot_claims && !slot_yield;
 
     // execute stage
@@ -637,11 +681,11 @@ module nhr_updater #(
     logic [43:0]  pass_swap_data;
     logic         carried_read;
 
-    assign obj_word = slot_obj_word[0];
-    assign route_word = slot_route_word[0];
-    assign first_pass = slot_valid[0] && slot_step[0] == FIRST_PASS;
-    assign result_adjacency = !head_resolved ? 20'd0 : slot_route_read[0] && !slot_route_claim[0] ? route_word[57:38] : head_payload[42:23];
-    assign carried_read = slot_route_claim[0] && obj_word[92:83] == {1'b1, slot_route[0]};
+    assign obj_word = exec_obj_word;
+    assign route_word = exec_route_word;
+    assign first_pass = exec_valid && exec_step == FIRST_PASS;
+    assign result_adjacency = !head_resolved ? 20'd0 : exec_route_read && !exec_route_claim ? route_word[57:38] : head_payload[42:23];
+    assign carried_read = exec_route_claim && obj_word[92:83] == {1'b1, exec_route};
     assign relink = obj_word[93] != head_resolved || (head_resolved && obj_word[40:32] != head_route);
     assign changed = relink || (head_resolved && obj_word[60:41] != result_adjacency);
 
@@ -720,8 +764,8 @@ module nhr_updater #(
                     pass_retire = 1'b1;
                 end
             endcase
-        end else if (slot_valid[0]) begin
-            case (int'(slot_step[0]))
+        end else if (exec_valid) begin
+            case (int'(exec_step))
                 CLEAR_CARRIED: begin
                     if (obj_word[92:83] == {1'b1, event_route}) begin
                         obj_new[92] = 1'b0;
@@ -782,14 +826,14 @@ module nhr_updater #(
 
     // route writes and walk pushes can stall; object writes by the updater never wait
     // a route write is taken only when the resolver cannot want that bank, so it never waits on a late grant
-    assign route_ok = !route_write || (slot_soft[0] ? route_grant[slot_route[0][0]] : !route_hint[slot_route[0][0]]);
-    assign obj_ok = !obj_write || !slot_soft[0] || obj_grant[slot_object[0][1:0]];
+    assign route_ok = !route_write || (exec_soft ? route_grant[exec_route[0]] : !route_hint[exec_route[0]]);
+    assign obj_ok = !obj_write || !exec_soft || obj_grant[exec_object[1:0]];
     assign exec_done = slot_go && route_ok && obj_ok;
     assign step_done = exec_done && !first_pass;
     assign flush = exec_done && seq_start;
 
     assign route_store = slot_go && route_write && route_ok;
-    assign route_store_index = slot_route[0];
+    assign route_store_index = exec_route;
 
     always_comb begin
         obj_req = '0;
@@ -815,21 +859,21 @@ module nhr_updater #(
         end
 
         // executing slot
-        if (slot_go && slot_obj_claim[0]) begin
-            obj_req[slot_object[0][1:0]] = 1'b1;
-            obj_soft[slot_object[0][1:0]] = slot_soft[0];
-            obj_ce[slot_object[0][1:0]] = obj_write;
-            obj_we[slot_object[0][1:0]] = obj_write;
-            obj_row[slot_object[0][1:0]] = slot_object[0][9:2];
-            obj_wdata[slot_object[0][1:0]] = obj_new;
+        if (slot_go && exec_obj_claim) begin
+            obj_req[exec_object[1:0]] = 1'b1;
+            obj_soft[exec_object[1:0]] = exec_soft;
+            obj_ce[exec_object[1:0]] = obj_write;
+            obj_we[exec_object[1:0]] = obj_write;
+            obj_row[exec_object[1:0]] = exec_object[9:2];
+            obj_wdata[exec_object[1:0]] = obj_new;
         end
-        if (slot_go && slot_route_claim[0]) begin
-            route_req[slot_route[0][0]] = 1'b1;
-            route_soft[slot_route[0][0]] = slot_soft[0];
-            route_ce[slot_route[0][0]] = route_write;
-            route_we[slot_route[0][0]] = route_write;
-            route_row[slot_route[0][0]] = slot_route[0][8:1];
-            route_wdata[slot_route[0][0]] = route_new;
+        if (slot_go && exec_route_claim) begin
+            route_req[exec_route[0]] = 1'b1;
+            route_soft[exec_route[0]] = exec_soft;
+            route_ce[exec_route[0]] = route_write;
+            route_we[exec_route[0]] = route_write;
+            route_row[exec_route[0]] = exec_route[8:1];
+            route_wdata[exec_route[0]] = route_new;
         end
 
         // issue stage reads
@@ -848,10 +892,8 @@ module nhr_updater #(
     end
 
     // pipeline registers
-    logic slot0_leaves;
     logic capture;
 
-    assign slot0_leaves = exec_done || flush;
     assign capture = read_valid && !flush;
 
     always_ff @(posedge clk) begin
@@ -875,31 +917,30 @@ module nhr_updater #(
         end
     end
 
-    // slots stay packed from slot 0; a capture joins behind the last one left
-    logic [SLOTS-1:0] kept;
-    logic [SLOTS-1:0] arrive;
+    // ring of slots; a capture fills the slot behind the last one in use
+    logic slot_room;
+    logic slot_fill;
 
-    always_comb begin
-        logic placed;
-        placed = 1'b0;
-        for (int s = 0; s < SLOTS; s++) begin
-            if (s == SLOTS - 1) begin
-                kept[s] = slot0_leaves ? 1'b0 : slot_valid[s];
-            end else begin
-                kept[s] = slot0_leaves ? slot_valid[s + 1] : slot_valid[s];
-            end
-            arrive[s] = capture && !kept[s] && !placed;
-            placed = placed || arrive[s];
-        end
-    end
+    assign slot_room = |(slot_tail & ~slot_valid);
+    assign slot_fill = capture && slot_room;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             slot_valid <= '0;
+            slot_head <= SLOTS'(1);
+            slot_tail <= SLOTS'(1);
         end else if (flush) begin
             slot_valid <= '0;
+            slot_head <= SLOTS'(1);
+            slot_tail <= SLOTS'(1);
         end else begin
-            slot_valid <= kept | arrive;
+            slot_valid <= (slot_valid & ~({SLOTS{exec_done}} & slot_head)) | ({SLOTS{slot_fill}} & slot_tail);
+            if (exec_done) begin
+                slot_head <= {slot_head[SLOTS-2:0], slot_head[SLOTS-1]};
+            end
+            if (slot_fill) begin
+                slot_tail <= {slot_tail[SLOTS-2:0], slot_tail[SLOTS-1]};
+            end
         end
     end
 
@@ -910,9 +951,10 @@ module nhr_updater #(
     assign capture_obj = obj_rdata[read_object[1:0]];
     assign capture_route = route_rdata[read_route[0]];
 
+    // the words are written whether or not a flush drops the capture, so the write enable stays off the execute path
     always_ff @(posedge clk) begin
         for (int s = 0; s < SLOTS; s++) begin
-            if (arrive[s]) begin
+            if (read_valid && slot_tail[s] && !slot_valid[s]) begin
                 slot_step[s] <= read_step;
                 slot_object[s] <= read_object;
                 slot_obj_claim[s] <= read_obj_claim;
@@ -923,17 +965,6 @@ module nhr_updater #(
                 slot_soft[s] <= read_soft;
                 slot_obj_word[s] <= capture_obj;
                 slot_route_word[s] <= capture_route;
-            end else if (slot0_leaves && s < SLOTS - 1) begin
-                slot_step[s] <= slot_step[s + 1];
-                slot_object[s] <= slot_object[s + 1];
-                slot_obj_claim[s] <= slot_obj_claim[s + 1];
-                slot_route[s] <= slot_route[s + 1];
-                slot_route_claim[s] <= slot_route_claim[s + 1];
-                slot_route_read[s] <= slot_route_read[s + 1];
-                slot_walks[s] <= slot_walks[s + 1];
-                slot_soft[s] <= slot_soft[s + 1];
-                slot_obj_word[s] <= slot_obj_word[s + 1];
-                slot_route_word[s] <= slot_route_word[s + 1];
             end
         end
     end
@@ -990,8 +1021,8 @@ module nhr_updater #(
                 end
                 if (step_done) begin
                     seq_inflight <= 1'b0;
-                    seq_mask[slot_step[0]] <= 1'b0;
-                    if (int'(slot_step[0]) == NEW_HEAD) begin
+                    seq_mask[exec_step] <= 1'b0;
+                    if (int'(exec_step) == NEW_HEAD) begin
                         seq_mask[HEAD_PREV] <= route_word[79] && route_word[78:69] < 10'(NUM_OBJECTS);
                     end
                 end
@@ -1021,10 +1052,10 @@ module nhr_updater #(
             ctx_old_next_hop <= route_word[68:59];
             ctx_adjacency <= obj_word[60:41];
         end
-        if (step_done && int'(slot_step[0]) == SET_CARRIED) begin
+        if (step_done && int'(exec_step) == SET_CARRIED) begin
             ctx_adjacency <= obj_word[60:41];
         end
-        if (step_done && int'(slot_step[0]) == NEW_HEAD) begin
+        if (step_done && int'(exec_step) == NEW_HEAD) begin
             ctx_head <= route_word[79:69];
             ctx_adjacency <= route_word[57:38];
         end
@@ -1035,14 +1066,14 @@ module nhr_updater #(
     end
 
     // list ends of the route to be walked, kept from its last read in the sequence
-    assign ends_stale = route_store && (slot_soft[0] || int'(slot_step[0]) == OLD_ENDS || int'(slot_step[0]) == NEW_HEAD);
+    assign ends_stale = route_store && (exec_soft || int'(exec_step) == OLD_ENDS || int'(exec_step) == NEW_HEAD);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ctx_ends_valid <= 1'b0;
         end else if (flush || ends_stale) begin
             ctx_ends_valid <= 1'b0;
-        end else if (step_done && (int'(slot_step[0]) == ROUTE_WRITE || int'(slot_step[0]) == CARRIED_ADJ)) begin
+        end else if (step_done && (int'(exec_step) == ROUTE_WRITE || int'(exec_step) == CARRIED_ADJ)) begin
             ctx_ends_valid <= 1'b1;
         end
     end
@@ -1094,7 +1125,7 @@ module nhr_updater #(
             skipped_valid <= 1'b0;
         end else if (depth_skip && !skipped_valid) begin
             skipped_valid <= 1'b1;
-            skipped_route <= seq_walk ? ctx_carried[8:0] : slot_route[0];
+            skipped_route <= seq_walk ? ctx_carried[8:0] : exec_route;
         end
     end
 
@@ -1129,7 +1160,7 @@ module nhr_updater #(
         walk_ends = route_word[90:69];
         if (exec_done && pass_walk && head_type == OP_RESULT) begin
             walk_valid = 1'b1;
-            walk_arg = {1'b0, slot_route[0]};
+            walk_arg = {1'b0, exec_route};
             walk_depth = head_depth + 2'd1;
             walk_ends_valid = 1'b1;
         end else if (exec_done && pass_walk) begin

@@ -83,6 +83,14 @@ while 1 {
   set gap [expr {[dict get $means clk] - [dict get $means aclk]}]
   puts [format "clock: crossing latency clk %.1f, aclk %.1f ps" [dict get $means clk] [dict get $means aclk]]
   if {abs($gap) <= $crossing_balance_ps} break
+  # A root buffer moves the tree by 20 ps or more, so a gap that changes sign is as close as buffers get.
+  # Buffering the other tree as well would only add insertion delay to both.
+  if {$last_gap ne "" && $gap * $last_gap < 0} {
+    if {abs($gap) > $crossing_skew_limit_ps} {
+      error "clock: crossing stays [format %.1f $gap] ps apart"
+    }
+    break
+  }
   if {$step >= 40} {
     error "clock: crossing stays [format %.1f $gap] ps apart"
   }
