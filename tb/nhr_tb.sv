@@ -1633,6 +1633,11 @@ module nhr_tb;
   task automatic bring_up(int route_rows, bit resync = 0);
     model.build_trie();
     model.settle();
+    start_loaded(route_rows, resync);
+  endtask
+
+  // the model tables are settled already, possibly with lists reordered
+  task automatic start_loaded(int route_rows, bit resync = 0);
     startup();
     reg_expect(REG_ID, ID_VALUE, "ID after reset");
     reg_expect(REG_STATUS, 32'h0, "STATUS enabled bit after reset", 32'h1);
@@ -1912,7 +1917,7 @@ module nhr_tb;
   endtask
 
   // an injected fault fails exactly its macro, at its row, seen over AXI4-Lite and the TAP
-  task automatic check_bist_fault(string what, int macro, int row);
+  task automatic check_bist_fault(string what, int macro, int row, bit through_tap = 1);
     bit [31:0] status;
     bit [31:0] result;
     bit [127:0] tap_status;
@@ -1928,16 +1933,18 @@ module nhr_tb;
         check(result[15:0] == 16'h0, $sformatf("%s: macro %0d reads fail %0d row %0d, expected a pass", what, k, result[0], result[15:8]));
       end
     end
-    tap_bist_status(tap_status);
-    check(tap_status[2:0] == 3'b010, $sformatf("%s: TAP BIST status %b, expected done and not all pass", what, tap_status[2:0]));
-    for (int k = 0; k < 13; k++) begin
-      if (k == macro) begin
-        check(tap_status[3 + 9 * k] && tap_status[4 + 9 * k +: 8] == 8'(row),
-              $sformatf("%s: TAP shows macro %0d fail %0d row %0d, expected a fault at row %0d", what, k,
-                        tap_status[3 + 9 * k], tap_status[4 + 9 * k +: 8], row));
-      end else begin
-        check(tap_status[3 + 9 * k +: 9] == 9'h0, $sformatf("%s: TAP shows macro %0d fail %0d row %0d, expected a pass", what, k,
-                                                             tap_status[3 + 9 * k], tap_status[4 + 9 * k +: 8]));
+    if (through_tap) begin
+      tap_bist_status(tap_status);
+      check(tap_status[2:0] == 3'b010, $sformatf("%s: TAP BIST status %b, expected done and not all pass", what, tap_status[2:0]));
+      for (int k = 0; k < 13; k++) begin
+        if (k == macro) begin
+          check(tap_status[3 + 9 * k] && tap_status[4 + 9 * k +: 8] == 8'(row),
+                $sformatf("%s: TAP shows macro %0d fail %0d row %0d, expected a fault at row %0d", what, k,
+                          tap_status[3 + 9 * k], tap_status[4 + 9 * k +: 8], row));
+        end else begin
+          check(tap_status[3 + 9 * k +: 9] == 9'h0, $sformatf("%s: TAP shows macro %0d fail %0d row %0d, expected a pass", what, k,
+                                                               tap_status[3 + 9 * k], tap_status[4 + 9 * k +: 8]));
+        end
       end
     end
     reg_expect(REG_STATUS, 32'h0, $sformatf("%s: tracker disabled after BIST", what), 32'h5);
@@ -2002,6 +2009,61 @@ module nhr_tb;
   localparam int INJECT_MACRO = 12;
   localparam int INJECT_ROW = 43;
 
+  // Inject set during the last element, after the element before it has read row 255, fails
+  // only the last read of the run. Its compare comes in the last cycles of the drain, so the
+  // pass flag must wait for it.
+  localparam int LATE_INJECT_MACRO = 4;
+  localparam int LATE_INJECT_ROW = 255;
+  localparam int LATE_INJECT_CYCLE = 4700;
+
+  // STATUS is read every fourth aclk cycle, so four runs with the polls one aclk apart sample
+  // every aclk cycle at the end of a run. The polls begin about 70 cycles before done.
+  localparam int END_PHASES = 4;
+  localparam int END_POLL_CYCLE = 5050;
+
+  task automatic wait_until(longint target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // an enable written during an AXI4-Lite run reads back until the run ends, and the run ends
+  // with the tracker disabled
+  task automatic bist_end_phase(int phase);
+    string what;
+    longint start;
+    longint done_cycle;
+    longint last_running;
+    bit [31:0] status;
+    what = $sformatf("end of run %0d", phase);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    start = cycle;
+    wait_cycles(1000);
+    set_ctrl(CTRL_ENABLE);
+    wait_until(start + LATE_INJECT_CYCLE);
+    reg_write(REG_BIST_CTRL, 32'h4 | (32'(LATE_INJECT_MACRO) << 4) | (32'(LATE_INJECT_ROW) << 8));
+    wait_until(start + END_POLL_CYCLE + 2 * phase);
+    last_running = -1;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[2]) begin
+        break;
+      end
+      last_running = cycle - start;
+      check(status[0], $sformatf("%s: enable cleared while the run still goes (STATUS %h)", what, status));
+      if (cycle > start + 6000) begin
+        fail($sformatf("%s: run still going %0d cycles after the start", what, cycle - start));
+        break;
+      end
+    end
+    check(last_running >= 0, $sformatf("%s: the run ended before the STATUS polls began", what));
+    wait_bist(what, done_cycle, status);
+    bist_runs_expected++;
+    $display("%s: last STATUS with running returned %0d cycles after the start", what, last_running);
+    check_bist_fault(what, LATE_INJECT_MACRO, LATE_INJECT_ROW, 0);
+    reg_write(REG_BIST_CTRL, 32'h0);
+  endtask
+
   task automatic test_bist();
     longint start;
     longint done_cycle;
@@ -2010,7 +2072,7 @@ module nhr_tb;
     bit [31:0] inject;
     bit [127:0] tap_status;
     int held_events;
-    watchdog_cycles = 110000;
+    watchdog_cycles = 140000;
     small_table(32, 16);
     startup();
     reg_expect(REG_STATUS, 32'h0, "STATUS enabled bit after reset", 32'h1);
@@ -2020,6 +2082,10 @@ module nhr_tb;
     // from the TAP on an idle tracker; aresetn alone leaves the run going
     tap_bist_command(2'b01);
     start = tap_update_cycle;
+    do begin
+      reg_read(REG_BIST_STATUS, status);
+    end while (!status[0] && cycle < start + 1000);
+    $display("FIGURE bist_start_ns %0d", longint'($realtime));
     wait_cycles(200);
     bist_quiet_watch = 1;
     check_bist_busy("TAP BIST");
@@ -2032,6 +2098,7 @@ module nhr_tb;
     check(tap_status[1:0] == 2'b01, $sformatf("TAP BIST: TAP status %b during the run, expected running", tap_status[1:0]));
     check(tap_status[119:3] == '0, $sformatf("TAP BIST: fail and address bits %h while done is clear", tap_status[119:3]));
     wait_bist("TAP BIST", done_cycle, status);
+    $display("FIGURE bist_end_ns %0d", longint'($realtime));
     bist_quiet_watch = 0;
     bist_runs_expected++;
     $display("BIST from the TAP: %0d cycles from Update-DR to done", done_cycle - start);
@@ -2177,6 +2244,11 @@ module nhr_tb;
     expect_bist_running("TAP abort after a core reset");
     tap_bist_command(2'b10);
     check_bist_aborted("TAP abort after a core reset");
+
+    // end of a run, sampled in every aclk cycle
+    for (int phase = 0; phase < END_PHASES; phase++) begin
+      bist_end_phase(phase);
+    end
   endtask
 
   //------------------------------------------------------------------
@@ -3244,6 +3316,33 @@ module nhr_tb;
     rewrite_trie(what);
   endtask
 
+  // relinks one list member after another, for a walk order other than ascending
+  function void move_after(int object, int previous);
+    int list;
+    bit [9:0] head;
+    bit [9:0] tail;
+    bit head_valid;
+    bit tail_valid;
+    list = model.list_of(object);
+    model.unlink(object);
+    model.objects[object].prev = 10'(previous);
+    model.objects[object].prev_valid = 1;
+    model.objects[object].next = model.objects[previous].next;
+    model.objects[object].next_valid = model.objects[previous].next_valid;
+    if (model.objects[previous].next_valid) begin
+      model.objects[model.objects[previous].next].prev = 10'(object);
+    end else begin
+      model.list_ends(list, head, head_valid, tail, tail_valid);
+      model.set_list_ends(list, head, head_valid, 10'(object), 1);
+    end
+    model.objects[previous].next = 10'(object);
+    model.objects[previous].next_valid = 1;
+  endfunction
+
+  localparam int LONG_ROUTE = 100;
+  localparam int MOVED_ROUTE = 101;
+  localparam int WRITTEN_OBJECT = 500;
+
   task automatic test_hazards();
     int long_walk;
     watchdog_cycles = 120000;
@@ -3290,7 +3389,23 @@ module nhr_tb;
       add_object(90 + 2 * i, {8'(100 + i), 8'h01, 16'h0101});
       add_object(91 + 2 * i, {8'(100 + i), 8'h81, 16'h0101});
     end
-    bring_up(128);
+
+    // a window write behind a waiting relink: route 100 holds objects 512 to 711, whose first
+    // sixteen move to route 101 one at a time, and object 500 sits 80 places down the list
+    add_route(LONG_ROUTE, 20'h0A100);
+    add_route(MOVED_ROUTE, 20'h0A101, 0);
+    for (int o = 512; o < 712; o++) begin
+      if (o < 528) begin
+        add_object(o, {8'd41, 8'h80, 8'h00, 8'((o - 512) << 4) | 8'h01});
+      end else begin
+        add_object(o, {8'd41, 8'h01, 8'(o), 8'h01});
+      end
+    end
+    add_object(WRITTEN_OBJECT, {8'd41, 8'h02, 8'h00, 8'h01});
+    model.build_trie();
+    model.settle();
+    move_after(WRITTEN_OBJECT, 591);
+    start_loaded(128);
     check_swap_counts = 0;
     check_depths = 0;
     swap_ready_percent = 90;
@@ -3354,9 +3469,44 @@ module nhr_tb;
     send_event(walk_event(0));
     wait_quiet("relinks in a cascade");
     check_objects("relinks in a cascade");
+
+    // The walk of route 100 reads the list head, whose lookup moves it to route 101, and the
+    // relink waits for the walk to end. A window write to object 500 is taken behind the relink
+    // and the walk then marks object 500, so the lookup is younger and must queue behind the
+    // write. Each trial takes three updater entries (relink, write and lookup), so over sixteen
+    // trials the write lands in every entry of the queue.
+    for (int trial = 0; trial < 16; trial++) begin
+      object_t stale;
+      bit [255:0] word;
+      int resp;
+      string what;
+      what = $sformatf("window write behind a relink %0d", trial);
+      model.add_prefix({8'd41, 8'h80, 8'h00, 8'(trial << 4)}, 28, MOVED_ROUTE);
+      rewrite_trie(what);
+      stale = model.objects[WRITTEN_OBJECT];
+      stale.adj = 20'h0F000 | 20'(trial);
+      word = object_row(stale);
+      stage_word(TABLE_OBJECT, word);
+      axi_flush();
+      begin_phase();
+      model.window_write(TABLE_OBJECT, WRITTEN_OBJECT, word);
+      current_adj[WRITTEN_OBJECT] = stale.adj;
+      walk_command(1, LONG_ROUTE);
+      wait_cycles(30);
+      axi_write(REG_WIN_CMD, window_command(1, TABLE_OBJECT, WRITTEN_OBJECT), resp);
+      check(resp == RESP_OKAY, $sformatf("%s: window write returned %0d", what, resp));
+      wait_quiet(what);
+      check_objects(what);
+      check(swap_count[WRITTEN_OBJECT] == 1 && swap_last[WRITTEN_OBJECT][29:10] == model.routes[LONG_ROUTE].adj,
+            $sformatf("%s: object %0d got %0d swaps, so its lookup overtook the write", what, WRITTEN_OBJECT,
+                      swap_count[WRITTEN_OBJECT]));
+      check(swap_count[512 + trial] == 1 && swap_last[512 + trial][41],
+            $sformatf("%s: object %0d did not move to route %0d", what, 512 + trial, MOVED_ROUTE));
+    end
+
     begin
       int changed[$];
-      changed = '{5, 9, 12, 16, 17, 30, 31};
+      changed = '{5, 9, 12, 16, 17, 30, 31, LONG_ROUTE, MOVED_ROUTE};
       for (int r = 40; r < 70; r++) begin
         changed.push_back(r);
       end
