@@ -153,7 +153,7 @@ ci-flow: place_global
 # every part runs, so one landing shows all that fails
 ci:
 	@status=0; \
-	signoff run signoff/nhr.toml --only lock,design,bench,mutants --out build/signoff/ci || status=1; \
+	signoff run signoff/nhr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci || status=1; \
 	$(MAKE) ci-flow || status=1; \
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \

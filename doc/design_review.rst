@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-3 were found in the implementation and are entered the same way.
+The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-4 were found in the implementation and are entered the same way.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,9 @@ The plan was reviewed before any design work, against the requirements alone and
      - Outside ``shift`` the value of ``scan_out`` is not specified.
      - Gate-level simulation of every run on the final netlist.
      - open: fails on the final netlist of run ``2026-12-23-full-pass`` until the bench drops its check
+   * - IM-4
+     - The interface said both that a withdrawn route's dependents keep their adjacency until software changes the trie, and that a leaf naming a route with its valid bit clear resolves nothing. The RTL and the model follow the first.
+     - minor
+     - The resolution rule now says that the trie alone decides resolution, whatever the route's valid bit.
+     - Bench withdrawal cases in ``resync`` and ``recursion``, checked against the model.
+     - bench passes (``resync``, ``recursion``)

@@ -289,7 +289,7 @@ A pointer at level 6 is treated as empty. A lookup reads level 0, then follows p
 Resolution of an object
 -----------------------
 
-A dequeued object gets its route from the trie and, when resolved, its adjacency from that route's entry at the time of the write. A leaf that names a route whose valid bit is clear resolves nothing, so the object becomes unresolved. An unresolved object is stored with route and adjacency zero and the resolved flag clear. If route, adjacency or the resolved flag differs from the object word, the object is written and a swap is sent. If the route changed, the object is unlinked from the old route's list (or from the unresolved list) and linked at the head of the new route's list (or of the unresolved list), and ``moved`` is set. If the object carries a recursive route, that route's adjacency is rewritten with the object's new adjacency (or kept when the object becomes unresolved), and a walk of depth + 1 is pushed for it when depth is below 3. At depth 3 the walk is not pushed, ``DEPTH_SKIPS`` counts, and the route is latched in ``SKIPPED_ROUTE`` if that register is empty.
+A dequeued object gets its route from the trie and, when resolved, its adjacency from that route's entry at the time of the write. The trie alone decides resolution, so a leaf resolves the object to its route whether or not the route's valid bit is set, and a withdrawn route keeps its dependents until software removes its prefix (Withdrawal). An unresolved object is stored with route and adjacency zero and the resolved flag clear. If route, adjacency or the resolved flag differs from the object word, the object is written and a swap is sent. If the route changed, the object is unlinked from the old route's list (or from the unresolved list) and linked at the head of the new route's list (or of the unresolved list), and ``moved`` is set. If the object carries a recursive route, that route's adjacency is rewritten with the object's new adjacency (or kept when the object becomes unresolved), and a walk of depth + 1 is pushed for it when depth is below 3. At depth 3 the walk is not pushed, ``DEPTH_SKIPS`` counts, and the route is latched in ``SKIPPED_ROUTE`` if that register is empty.
 
 An object marked again while pending keeps the smaller depth. A mark of a pending object is counted in ``MARKS_SUPPRESSED``. A mark and a dequeue of the same object in one cycle leave it pending, so it is looked up again. That mark is not counted as suppressed, and the object keeps the smaller of its old depth and the mark's depth.
 

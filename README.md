@@ -2,45 +2,61 @@
 
 Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge router ASIC. It holds 768 next-hop objects (`NUM_OBJECTS`), each linked into the dependents list of the route that resolves it. When the FIB update engine reports a route change on the 72-bit event bus, the tracker walks that route's dependents with four lanes, queues each one once in a pending bitmap, looks each one up again in a seven-level IPv4 trie, reads the route, and sends every changed object to the forwarding pipeline on the 48-bit swap bus. Recursive routes are followed to a depth of four. Software loads the tables over AXI4-Lite, and a March C- BIST on all 13 SRAM macros is run from the IEEE 1149.1 TAP or over AXI4-Lite. The block is one flat level, `nhr`, in ASAP7 at 850 MHz.
 
-![placed layout, standard-cell layers hidden](runs/2026-12-23-placed-768.png)
+![layout of the first full pass, drawn from its GDS](runs/2026-12-23-full-pass.png)
 
-The picture is the detailed placement of run `2026-12-23-outline-768`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
+The picture is drawn from the GDS of run `2026-12-23-full-pass`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. The RTL, reference model and testbench are complete and every bench run passes; the flow reaches detailed placement at the final outline, and an earlier netlist at 1,024 objects was taken through timing repair, clock tree and global route with no overflow. Placed timing is within 5% of the period (WNS -24.9 ps at SS after repair), but routing has not finished at this outline and no whole sign-off run has been made. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup misses by 301 ps at SS, and slew, clock skew at port registers and hold in scan test are open. The frozen RTL has reached global route (-201 ps) and has not been routed. Power and IR drop have no figure yet, because the bench failed on the final netlist on a check of `scan_out` that held only for the RTL. `signoff/pending` lists every open item with its figure.
+
+## RTL freeze
+
+The RTL is frozen at the merge of the updater's ring of capture slots (run `2026-12-23-slot-ring`). From here on, an RTL change needs a reason from a report, a review finding or a failing test, and coverage is part of the test command.
+
+| figure | frozen RTL | run |
+|---|---|---|
+| cells after synthesis | 75,336 | `2026-12-23-slot-ring` |
+| standard-cell area after synthesis | 8,374 um2 (26,489 um2 with the macros) | `2026-12-23-slot-ring` |
+| standard-cell area after detailed placement, with scan flops and taps | 9,874 um2 (27,989 um2 with the macros, 53.0% of the core) | `2026-12-23-slot-ring` |
+| core outline at 53% and 2:1 | 325.08 x 162.54 um, 52,838.5 um2 | `2026-12-23-outline-768` |
+| die outline | 333.72 x 166.86 um, 55,684.5 um2 | `2026-12-23-outline-768` |
 
 ## Targets and results
 
+Figures are from the first full pass (RTL before the freeze) unless a run on the frozen RTL is named.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, WNS no worse than -59 ps after placement | -24.9 ps after timing repair at placement (-531 ps before it) | `2026-12-23-repair-768` |
-| hold at FF | no negative slack | 0.0 ps after repair at placement | `2026-12-23-repair-768` |
-| retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload`, `2026-12-23-bench-mutants` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -301.4 ps after routing, extracted (-24.9 ps at placement); frozen RTL -201.4 ps at global route | `2026-12-23-full-pass`, `2026-12-23-repair-768`, `2026-12-23-slot-ring` |
+| hold at FF | no negative slack | -3.3 ps in `func`; -57.1 ps in `shift` and `capture` on `aresetn` | `2026-12-23-full-pass` |
+| retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload` |
 | retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
 | relink rate (not held to a limit) | measured | 25.97 cycles a moved object | bench `test=single` |
 | memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | bench `test=bist` |
-| macros | 13 at their sizes, at least 18,114 um2 | 18,115 um2 by their LEF outlines | floorplan |
-| outline | 2:1, long edge north | core 325.08 x 162.54 um, die 333.72 x 166.86 um | `2026-12-23-outline-768` |
-| utilization | 53% | 53.0% after detailed placement | `2026-12-23-outline-768` |
-| SLVT share | at most 32% of cells | 15.7% after repair at placement | `2026-12-23-repair-768` |
-| scan | 16 chains within five flops | 16 chains of 553 to 554, 3 lockup latches | `2026-12-23-outline-768` |
-| cells | about 50,000 planned | 76,101 after synthesis at 768 objects (83,806 at 1,024) | `2026-12-23-outline-768` |
-| routing layers | signals on M1 to M7, M8 and M9 for power | global route with no overflow on M2 to M7 at 1,024 objects | `2026-12-22-flow-to-route` |
-| clock skew, crossing balance | `aclk` balanced to `clk` at the crossing | 60.7 ps `clk` skew; crossing registers within 5.2 ps at SS, before routing | `2026-12-22-flow-to-route` |
-| IR drop | 2.4% at the higher workload | not measured | |
-| mutants | 85% of 30, 70% of 20 in control logic | both draws pass; four control survivors remain | `2026-12-23-bench-mutants` |
-| sign-off | SIGNOFF PASS in all four modes | lock, design, bench and mutants pass; no whole run | `2026-12-23-bench-mutants` |
+| BIST on the final netlist from the TAP | passes on every macro | not shown: the run fails on the `scan_out` check in its first cycle | `2026-12-23-full-pass` |
+| macros | 13 at their sizes | 18,115 um2 by their LEF outlines | floorplan |
+| utilization | 53% | 53.0% after detailed placement, 55.1% after routing with the tree, repair and hold buffers | `2026-12-23-full-pass` (`make check-layout`) |
+| SLVT share | at most 32% of cells | 15.5% of 87,682 cells after routing | `2026-12-23-full-pass` (`make check-layout`) |
+| scan | 16 chains within five flops | 16 chains of 553 to 554, 3 lockup latches; shift simulation passes on every chain | `2026-12-23-full-pass` (`make scan-def scan-sim`) |
+| four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-23-full-pass` (`make xprop-sim`) |
+| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 350.7 ps mean insertion, 142.9 ps skew at SS; crossing registers 8.6 ps apart | `2026-12-23-full-pass` (`make clock-report`) |
+| routing | signals on M1 to M7, no overflow, no violation | no global overflow; 0 router violations; routing, DRC and LVS checks pass | `2026-12-23-full-pass` |
+| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | not measured | |
+| coverage | 90% of lines and branches | 98.1% of lines, 95.9% of branches | `2026-12-23-full-pass` |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 18 of 20 on the RTL before the freeze; 25 of 30 on the frozen RTL before its new survivors get tests | `2026-12-23-full-pass`, `2026-12-23-slot-ring` |
+| sign-off | SIGNOFF PASS in all four modes | SIGNOFF FAIL: gatesim, structure, crossings, power, ir, slack, clocks and electrical fail | `2026-12-23-full-pass` |
 
-The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them. Figures measured at 1,024 objects are marked so.
+The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them.
 
 ## Building and testing
 
-The project needs the installed `signoff` command, Yosys (with `read_slang`), OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`). Only a `SIGNOFF PASS` of `signoff run signoff/nhr.toml` counts as signed off.
+The project needs the installed `signoff` command, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog (for the four-state simulation in `make signoff`), KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`). Only a `SIGNOFF PASS` of `signoff run signoff/nhr.toml` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make place` | synthesis, floorplan, placement and timing repair |
-| `make signoff` | the whole flow to GDS from a clean checkout, then the full sign-off run and the project's own scripts |
+| `make signoff` | the whole flow to GDS and the hand-off views from a clean checkout, then the full sign-off run and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation) |
+| `make views` | the hand-off views in `build/nhr/views/`: GDS, LEF abstract, netlist, SPEF, Liberty for SS and FF (one session a corner) and the SDC of each mode |
 
 `build/` holds every database and report and is not committed. Each stage keeps a key of its inputs' hashes and reruns only when their content changes.
 
