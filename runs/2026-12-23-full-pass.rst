@@ -196,10 +196,55 @@ clock-report scan-def scan-sim xprop-sim``::
 The ``clk`` skew of 142.9 ps on extracted parasitics is more than twice the 60.7 ps that the tree stage estimated
 at 1,024 objects. The layout picture ``2026-12-23-full-pass.png`` is drawn from the GDS.
 
+Power and IR drop, after the run
+--------------------------------
+
+Once the bench no longer held ``scan_out`` to zero, ``signoff run --only power,ir`` ran on the same final
+database for each workload, with the typical corner's power and the kit's resistances. The workload was switched
+in the configuration for each run. With one feed point at each bump's centre, every VSS node read 170 to 234 mV
+(33.5%). Each VSS bump's feed sat 1.8 um above its M8 crossing, the current file shows no mesh segment between the
+feed and the strap below it, and 14.9 mA ran 48 um up the M9 strap to the next crossing. A bump feeds its strap
+over the length of its pad, so each bump now has four feed points over 16 um of its strap, which reach the M8
+crossing of both nets alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - power (mW)
+     - feed points
+     - VDD drop
+     - VSS drop
+   * - full-table change
+     - 82.1
+     - one a bump
+     - 5.22%
+     - 33.5%
+   * - all-macro BIST
+     - 86.8
+     - one a bump
+     - 7.09%
+     - 37.2%
+   * - full-table change
+     - 82.1
+     - four a bump
+     - 4.63%
+     - 5.25%
+   * - all-macro BIST
+     - 86.8
+     - four a bump
+     - 6.44%
+     - 6.13%
+
+The BIST run is the higher workload (86.8 mW over 6,028 ns, of which 57.4 mW is macro power), so it is now the
+sign-off workload. Its worst drop, 45.1 mV on VDD beside the trie macros in the south band, is 6.44% against the
+2.4% limit. The project's figure, the drop at 1.25 times that workload, is 8.06% against 3%. The macro power
+comes from the specification's figures per macro and the typical Liberty views, so both drops are estimates.
+
 Unchecked
 ---------
 
-Power and IR drop were not measured, for either workload. The BIST run on the final netlist failed only on the
+The BIST run on the final netlist failed only on the
 ``scan_out`` check in its first cycle, so BIST on the final netlist is not yet shown to pass. The DRC deck ran on
 116 of the die's 578 windows. The macros are black boxes with typical-only timing views, so every path through
 them is an estimate. The hand-off Liberty views were written but not read back by any check.

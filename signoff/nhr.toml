@@ -124,11 +124,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # bumps on a 50 um pitch, VDD and VSS in a checkerboard, each on its own net's M9 strap
-# the feed points are copied from build/nhr/bumps.csv, which flow/nhr/pdn.tcl writes
+# Each bump feeds its strap over the 16 um of its pad, so it gets four points 4 um apart around the bump centre
+# that flow/nhr/pdn.tcl writes to build/nhr/bumps.csv. With one point at the centre alone, the VSS bumps, whose
+# M8 crossing lies 1.8 um below the centre, fed the grid 48 um away (runs/2026-12-23-full-pass).
 [power]
-# the full-table change, from the first event accepted to the last swap
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-sources.VDD = [["M9", 43.660, 33.430], ["M9", 43.660, 133.430], ["M9", 93.660, 83.430], ["M9", 143.660, 33.430], ["M9", 143.660, 133.430], ["M9", 193.660, 83.430], ["M9", 243.660, 33.430], ["M9", 243.660, 133.430], ["M9", 293.660, 83.430]]
-sources.VSS = [["M9", 40.060, 83.430], ["M9", 90.060, 33.430], ["M9", 90.060, 133.430], ["M9", 140.060, 83.430], ["M9", 190.060, 33.430], ["M9", 190.060, 133.430], ["M9", 240.060, 83.430], ["M9", 290.060, 33.430], ["M9", 290.060, 133.430]]
+# The all-macro BIST run draws more than the full-table change (86.8 against 82.1 mW, run 2026-12-23-full-pass),
+# so it is the workload, from the run's start to its done flag.
+workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"
+sources.VDD = [["M9", 43.660, 27.430], ["M9", 43.660, 31.430], ["M9", 43.660, 35.430], ["M9", 43.660, 39.430], ["M9", 43.660, 127.430], ["M9", 43.660, 131.430], ["M9", 43.660, 135.430], ["M9", 43.660, 139.430], ["M9", 93.660, 77.430], ["M9", 93.660, 81.430], ["M9", 93.660, 85.430], ["M9", 93.660, 89.430], ["M9", 143.660, 27.430], ["M9", 143.660, 31.430], ["M9", 143.660, 35.430], ["M9", 143.660, 39.430], ["M9", 143.660, 127.430], ["M9", 143.660, 131.430], ["M9", 143.660, 135.430], ["M9", 143.660, 139.430], ["M9", 193.660, 77.430], ["M9", 193.660, 81.430], ["M9", 193.660, 85.430], ["M9", 193.660, 89.430], ["M9", 243.660, 27.430], ["M9", 243.660, 31.430], ["M9", 243.660, 35.430], ["M9", 243.660, 39.430], ["M9", 243.660, 127.430], ["M9", 243.660, 131.430], ["M9", 243.660, 135.430], ["M9", 243.660, 139.430], ["M9", 293.660, 77.430], ["M9", 293.660, 81.430], ["M9", 293.660, 85.430], ["M9", 293.660, 89.430]]
+sources.VSS = [["M9", 40.060, 77.430], ["M9", 40.060, 81.430], ["M9", 40.060, 85.430], ["M9", 40.060, 89.430], ["M9", 90.060, 27.430], ["M9", 90.060, 31.430], ["M9", 90.060, 35.430], ["M9", 90.060, 39.430], ["M9", 90.060, 127.430], ["M9", 90.060, 131.430], ["M9", 90.060, 135.430], ["M9", 90.060, 139.430], ["M9", 140.060, 77.430], ["M9", 140.060, 81.430], ["M9", 140.060, 85.430], ["M9", 140.060, 89.430], ["M9", 190.060, 27.430], ["M9", 190.060, 31.430], ["M9", 190.060, 35.430], ["M9", 190.060, 39.430], ["M9", 190.060, 127.430], ["M9", 190.060, 131.430], ["M9", 190.060, 135.430], ["M9", 190.060, 139.430], ["M9", 240.060, 77.430], ["M9", 240.060, 81.430], ["M9", 240.060, 85.430], ["M9", 240.060, 89.430], ["M9", 290.060, 27.430], ["M9", 290.060, 31.430], ["M9", 290.060, 35.430], ["M9", 290.060, 39.430], ["M9", 290.060, 127.430], ["M9", 290.060, 131.430], ["M9", 290.060, 135.430], ["M9", 290.060, 139.430]]

@@ -6,7 +6,7 @@ Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge rout
 
 The picture is drawn from the GDS of run `2026-12-23-full-pass`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup misses by 301 ps at SS, and slew, clock skew at port registers and hold in scan test are open. The frozen RTL has reached global route (-201 ps) and has not been routed. Power and IR drop have no figure yet, because the bench failed on the final netlist on a check of `scan_out` that held only for the RTL. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup misses by 301 ps at SS, and slew, clock skew at port registers and hold in scan test are open. The frozen RTL has reached global route (-201 ps) and has not been routed. Static IR drop is 6.44% at the higher workload against 2.4%. `signoff/pending` lists every open item with its figure.
 
 ## RTL freeze
 
@@ -40,7 +40,7 @@ Figures are from the first full pass (RTL before the freeze) unless a run on the
 | four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-23-full-pass` (`make xprop-sim`) |
 | clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 350.7 ps mean insertion, 142.9 ps skew at SS; crossing registers 8.6 ps apart | `2026-12-23-full-pass` (`make clock-report`) |
 | routing | signals on M1 to M7, no overflow, no violation | no global overflow; 0 router violations; routing, DRC and LVS checks pass | `2026-12-23-full-pass` |
-| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | not measured | |
+| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload at 86.8 mW: 6.44% on VDD, 6.13% on VSS; 8.06% at 1.25 times; full-table change at 82.1 mW: 4.63% and 5.25% | `2026-12-23-full-pass` |
 | coverage | 90% of lines and branches | 98.1% of lines, 95.9% of branches | `2026-12-23-full-pass` |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 18 of 20 on the RTL before the freeze; 25 of 30 on the frozen RTL before its new survivors get tests | `2026-12-23-full-pass`, `2026-12-23-slot-ring` |
 | sign-off | SIGNOFF PASS in all four modes | SIGNOFF FAIL: gatesim, structure, crossings, power, ir, slack, clocks and electrical fail | `2026-12-23-full-pass` |
