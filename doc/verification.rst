@@ -57,7 +57,7 @@ The bench checks the following in every run.
    * - tables
      - rows read back through the window equal the model's, and every list (route lists and the
        unresolved list, whose ends come from ``UNRES_LIST``) holds exactly the model's members with
-       ``prev`` links mirroring ``next`` links; list order is free where objects moved
+       ``prev`` links mirroring ``next`` links. List order is free where objects moved
    * - counters
      - ``SWAPS`` equals the swaps taken on the bus since the last core reset, ``EVT_ACCEPTED``,
        ``EVT_REFUSED``, ``SWAPS``, ``LIST_ERRORS`` and ``DEPTH_SKIPS`` equal the model, ``DEQUEUED``
@@ -72,22 +72,27 @@ The bench checks the following in every run.
        rises
    * - TAP
      - ``tap_tdo`` zero outside Shift-DR and Shift-IR, Capture-IR value 0101
-   * - scan
-     - ``scan_out`` zero
    * - watchdog
      - every run has a cycle limit and ends with ``BENCH FAIL`` when it is reached
 
+``scan_out`` is not checked, because its value outside ``shift`` is not specified. It is zero in
+the RTL and follows the last flip-flop of each chain in the final netlist.
+
+Every bring-up asserts ``rst_n``, ``aresetn`` and ``trst_n`` together for at least 16 ``clk``
+cycles and 40 ns. ``trst_n`` starts high, so the TAP flip-flops see a falling edge.
+
 Tables are loaded through the window while the tracker is disabled after reset, with
 ``UNRES_LIST`` written before enable, as the Control section asks. The bench keeps a copy of the
-staging buffer and writes only the words that differ from the previous command. Runs that use
-resync write every object row, because a resync marks every object. The others write only the
-valid objects, the route rows in use, the level 0 rows that a prefix or an object address reaches,
-and the deeper trie rows in use. A read-back reads the three words of an object or route word that
+staging buffer and writes only the words that differ from the previous command. Every object row
+is written, unused ones with the valid bit clear, because the SRAMs hold unknown data after
+power-up and after BIST and a resync marks every object. Route rows are written from row 0 up to
+a count that the run gives, level 0 rows where a prefix or an object address reaches them, and deeper trie rows
+where they are in use. A deeper row that no pointer reaches is taken as empty and written once a
+pointer reaches it. A read-back reads the three words of an object or route word that
 hold fields. Tables are read back once at the end of a phase that needs it, and the long list of
 ``hazards``, which is only walked, is checked by its route word and every sixteenth member.
 
-Every run ends by printing ``FIGURE cycles`` with the core cycles it simulated. All runs together
-must finish within the 40 s that sign-off allows the bench.
+All runs together must finish within the 40 s that sign-off allows the bench.
 
 Runs
 ----
@@ -131,8 +136,16 @@ Runs
        after done), and a TAP abort then ends the next run. IDCODE is also shifted with two cycles
        of Pause-DR after its 13th bit, followed by 8 bits of ``tap_tdi`` that must come back.
        A passing macro reads first failing row 0 over AXI4-Lite and the TAP, also in the passing
-       run after the injected fault.
-     - ``mbist_cycles`` (TAP Update-DR to done seen over AXI4-Lite)
+       run after the injected fault. The run ends with a sweep of four AXI4-Lite runs. In each,
+       ``CTRL.enable`` is written 1,000 cycles after the start and must read back set in every
+       ``STATUS`` poll while ``STATUS`` shows BIST running. At cycle 4,700, during the last March
+       element and after the element before it has read row 255, ``BIST_CTRL.inject`` is set for
+       macro 4 row 255, so only the last read of the run fails. ``STATUS`` is polled every fourth
+       ``aclk`` cycle from cycle 5,050, two cycles later in each run, so the four runs sample every
+       ``aclk`` cycle around the end. A poll must see the run still going, and the run must end
+       with the tracker disabled and macro 4 failing at row 255 in ``BIST_RESULT``, which shows
+       that done and pass wait for the last compare.
+     - ``mbist_cycles``, ``bist_start_ns``, ``bist_end_ns``
    * - ``+test=resets``
      - ``rst_n`` alone for 8 cycles in mid-traffic, with AXI4-Lite and TAP traffic beside it and an
        event offered in the first cycle after release, then table check and resync. ``aresetn``
@@ -173,8 +186,66 @@ Runs
    * - ``+test=hazards``
      - the relink and neighbour update of case 1, a move into a changing route at eight offsets
        (case 2), a full updater queue with events and window writes competing (case 5), and relinks
-       in a recursive cascade that fills the walk queue, all under a 300-object walk
+       in a recursive cascade that fills the walk queue, all under a 300-object walk. Then a
+       window write queued behind a waiting relink, in 16 trials. Route 100 holds objects 512 to
+       711 and object 500, which is linked 80 places down the list. Each trial adds a prefix that
+       moves one of objects 512 to 527 to route 101, walks route 100 and writes object 500 through
+       the window 30 cycles later with a stale adjacency. The relink waits for the walk, the write
+       is queued behind it, and the walk then marks object 500, so its lookup is younger than the
+       write. Object 500 must get exactly one swap, with route 100's adjacency, and the moved
+       object one swap with ``moved`` set. Each trial takes three updater entries, so over the 16
+       trials the write lands in every entry of the queue.
      -
+
+Figures
+-------
+
+Each figure is printed as a ``FIGURE`` line. Sign-off takes ``cycles`` from the workload run and
+holds ``cycles_per_object``, ``single_list_cycles_per_object`` and ``mbist_cycles`` to their
+limits as goals. The bench itself fails a run only on ``walk_swap_latency_cycles``. The power
+analysis takes the window between ``workload_start_ns`` and ``workload_end_ns``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - meaning
+     - limit
+   * - ``cycles``
+     - every run
+     - core cycles simulated, printed at the end of the run
+     -
+   * - ``cycles_per_object``
+     - ``workload``
+     - worst of the three full-table changes, from the first event accepted to the last swap
+       taken, divided by 768
+     - 2.0
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - ``workload``
+     - simulation time before the first and after the last full-table change
+     -
+   * - ``single_list_cycles_per_object``
+     - ``single``
+     - the change of the route that holds all 768 objects, first event accepted to last swap
+     - 2.0
+   * - ``relink_cycles_per_object``
+     - ``single``
+     - the walk that moves 192 objects to 16 routes, per moved object
+     -
+   * - ``mbist_cycles``
+     - ``bist``
+     - first TAP run, from Update-DR to done seen over AXI4-Lite
+     - 12,000
+   * - ``bist_start_ns``, ``bist_end_ns``
+     - ``bist``
+     - simulation time of the first ``BIST_STATUS`` read that shows the first TAP run running, and
+       of the read that shows it done, for the power window of the BIST workload
+     -
+   * - ``walk_swap_latency_cycles``
+     - ``recursion``
+     - walk event of a route with one object on an idle tracker, to its swap taken
+     - 25
 
 Rules the bench applies
 -----------------------
@@ -276,4 +347,18 @@ Not covered
 
 Metastability at reset assertion is not visible in RTL simulation (case 4 above). A macro fault
 is produced only through ``BIST_CTRL.inject``, which flips the comparison of one row, so the fail
-path of each comparator other than macro 12's is not exercised.
+path of each comparator other than those of macros 4 and 12 is not exercised.
+
+Some mutants change no behaviour that the Interface chapter or the Core chapter defines, and no
+check is written for them. Two of them are in the updater.
+
+- The free-slot hint (``done_hint``) held inactive. The hint lets an entry issue in the cycle in
+  which the head slot is sure to leave a full ring. Without it the entry issues one cycle later,
+  after the head has left. Results, order and hazard checks are unchanged, so only the cycle of
+  some swaps moves, and the throughput figures stay within their limits (``cycles_per_object``
+  was 1.755 with the mutant and 1.790 without).
+- Bit 0 of the bank decode for the executing slot's route bank held at 1 in ``route_soft``. The
+  decode is ANDed with the slot's soft flag, so route bank 0's soft flag follows a software write
+  that slot 0 makes to bank 1. In that cycle the updater does not request bank 0, or the issue
+  stage requests it and sets the flag itself, and the route arbiter reads the soft flag only
+  together with the request. The bank's grants and writes are therefore unchanged in every cycle.

@@ -74,6 +74,7 @@ Unchecked
 ---------
 
 The new RTL was not routed, and no sign-off run was made on it. The mutant draw follows each expression's text,
-so the edited updater drew new mutants. Two of them (the software bank flag on the executing route, and the route
-bank term of the issue hint) survived, and the all-module score fell to 25 of 30 against the bar of 26 until the
-bench catches them.
+so the edited updater drew new mutants. Two of them survived: the software flag on route bank 0, which the arbiter
+reads only together with a request, and the route bank term of the issue hint, whose loss only delays an issue by a
+cycle (1.755 cycles an object with it, 1.790 without). Neither changes a port or a readable register, so no bench
+check catches them, and the all-module score is 25 of 30 against the bar of 26.

@@ -212,7 +212,6 @@ module nhr_tb;
         check(evt_ready === 1'b0, "evt_ready high while the core is in reset");
         check(swp_valid === 1'b0, "swp_valid high while the core is in reset");
       end
-      check(scan_out === 16'b0, "scan_out is not zero");
     end
   end
 
