@@ -41,7 +41,7 @@ Figures are from the first full pass (RTL before the freeze) unless a run on the
 | clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 350.7 ps mean insertion, 142.9 ps skew at SS; crossing registers 8.6 ps apart | `2026-12-23-full-pass` (`make clock-report`) |
 | routing | signals on M1 to M7, no overflow, no violation | no global overflow; 0 router violations; routing, DRC and LVS checks pass | `2026-12-23-full-pass` |
 | IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload at 86.8 mW: 6.44% on VDD, 6.13% on VSS; 8.06% at 1.25 times; full-table change at 82.1 mW: 4.63% and 5.25% | `2026-12-23-full-pass` |
-| coverage | 90% of lines and branches | 98.5% of lines, 96.1% of branches on the frozen RTL | bench of commit after `2026-12-23-slot-ring` |
+| coverage | 90% of lines and branches | 98.1% of lines, 95.9% of branches on the frozen RTL | `2026-12-23-slot-ring` |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 18 of 20 on the RTL before the freeze; 25 of 30 and 18 of 20 on the frozen RTL, whose two new survivors change nothing at the ports | `2026-12-23-full-pass`, `2026-12-23-slot-ring` |
 | sign-off | SIGNOFF PASS in all four modes | SIGNOFF FAIL: gatesim, structure, crossings, power, ir, slack, clocks and electrical fail | `2026-12-23-full-pass` |
 
