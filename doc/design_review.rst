@@ -138,7 +138,7 @@ The plan was reviewed before any design work, against the requirements alone and
      - serious
      - The interface specification states that the SRAM contents are unknown after power-up and after BIST, and that software writes every object row before enable. The bench writes every row and holds every reset for its minimum length.
      - Gate-level simulation of every run on the synthesized netlist from three random starts and from all ones.
-     - passes on the synthesized netlist (run ``2026-12-23-full-pass``)
+     - passes on the synthesized and the final netlist (run ``2026-12-23-full-pass``)
    * - IM-2
      - A leaving capture slot of the updater shifted the younger slots, so the execute decision drove the enable of about 800 flip-flops, 470 ps of negative slack at global route.
      - serious
@@ -150,7 +150,7 @@ The plan was reviewed before any design work, against the requirements alone and
      - minor
      - Outside ``shift`` the value of ``scan_out`` is not specified.
      - Gate-level simulation of every run on the final netlist.
-     - open: fails on the final netlist of run ``2026-12-23-full-pass`` until the bench drops its check
+     - passes on the final netlist of run ``2026-12-23-full-pass`` once the bench dropped its check
    * - IM-4
      - The interface said both that a withdrawn route's dependents keep their adjacency until software changes the trie, and that a leaf naming a route with its valid bit clear resolves nothing. The RTL and the model follow the first.
      - minor
