@@ -73,7 +73,11 @@ a matter for the clock tree stage and not for the RTL.
 Unchecked
 ---------
 
-The new RTL was not routed, and no sign-off run was made on it. The mutant draw follows each expression's text,
+The new RTL was not routed in this run, and no sign-off run was made on it. The flow of the frozen commit was
+started again at 8 threads, in its own build folder, and read -371.4 ps before and -250.2 ps (TNS -271.1 ns) after
+the setup repair at global route, with -61.2 ps of hold left at FF on a few endpoints. Global route and repair are
+multithreaded, so the two thread counts give different results, and the 4-thread figures above are not those of
+the 8-thread flow that ``make`` runs by default. The mutant draw follows each expression's text,
 so the edited updater drew new mutants. Two of them survived: the software flag on route bank 0, which the arbiter
 reads only together with a request, and the route bank term of the issue hint, whose loss only delays an issue by a
 cycle (1.755 cycles an object with it, 1.790 without). Neither changes a port or a readable register, so no bench
