@@ -6,7 +6,7 @@ Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge rout
 
 The picture is drawn from the GDS of run `2026-12-23-full-pass`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup misses by 301 ps at SS, and slew, clock skew at port registers and hold in scan test are open. The frozen RTL has reached global route (-201 ps) and has not been routed. Static IR drop is 6.44% at the higher workload against 2.4%. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup misses by 301 ps at SS, and slew, clock skew at port registers and hold in scan test are open. The frozen RTL has reached global route (-250.2 ps at the default 8 threads, -201.4 ps at 4) and has not been routed. Static IR drop is 6.44% at the higher workload against 2.4%. `signoff/pending` lists every open item with its figure.
 
 ## RTL freeze
 
