@@ -19,8 +19,9 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/grt_con
 estimate_parasitics -global_routing
 report_stage grt_initial
 
-# design and hold repair on routed parasitics
-repair_design -max_utilization $repair_max_utilization
+# design repair on routed parasitics
+# Detailed routing adds wire to the global route's estimate, so slew and load are repaired with a margin.
+repair_design -max_utilization $repair_max_utilization -slew_margin $route_slew_margin_pct -cap_margin $route_cap_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt

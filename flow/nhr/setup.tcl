@@ -100,6 +100,8 @@ set setup_iterations 400
 # clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+# a tree buffer further than this from the centre of its loads is moved there
+set clock_buffer_offset_um 10.0
 # the aclk tree is delayed at its root until its crossing registers are clocked within this of clk's
 set crossing_balance_ps 10.0
 set crossing_paths 2000
@@ -114,6 +116,9 @@ set supply_layers {M8 M9}
 # nearly all their tracks for the global router.
 set layer_adjustments {M2 0.25 M3 0.2 M4 0.05 M5 0.2 M6 0.0 M7 0.2}
 set route_end_iteration 64
+# slew and load margins of the design repair at global route, in percent of the limits
+set route_slew_margin_pct 25
+set route_cap_margin_pct 15
 
 # finish
 # each threshold voltage has its own implant, so every flavour needs its own fillers
