@@ -20,7 +20,7 @@ CLOCK_DB ?= $(BUILD)/cts.odb
 FLOW_LIB := flow/lib.tcl $(FLOW_SETUP)
 SDC := $(FLOW_SDC) constraints/nhr_common.sdc constraints/nhr_tester.sdc
 
-.PHONY: all synth floorplan place_global place repair cts grt route finish picture clock-report signoff \
+.PHONY: all synth floorplan place_global place repair cts grt route eco finish picture clock-report signoff \
 	ci-flow ci check-floorplan check-layout early cases views scan-def scan-sim xprop-sim clean FORCE
 all: finish
 
@@ -108,8 +108,17 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 
 route: $(BUILD)/route.odb
 
+# design, setup and hold repair on the routed database, with the changed nets routed again
+$(BUILD)/eco.key: $(BUILD)/route.odb flow/eco.tcl $(FLOW_LIB) $(SDC) FORCE
+	$(key)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.key
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log | grep -E "Error|^timing|^vt:|^eco:|Number of violations"
+
+eco: $(BUILD)/eco.odb
+
 # fill, hand-off views and GDS
-$(BUILD)/final.key: $(BUILD)/route.odb flow/finish.tcl $(FLOW_LIB) $(SDC) scripts/stream_gds.py FORCE
+$(BUILD)/final.key: $(BUILD)/eco.odb flow/finish.tcl $(FLOW_LIB) $(SDC) scripts/stream_gds.py FORCE
 	$(key)
 
 $(BUILD)/final.odb: $(BUILD)/final.key

@@ -166,6 +166,14 @@ macros not counted), and the floorplan check measures the share on every databas
 While the RTL misses the clock period by more than 100 ps, each setup pass works only on the worst 5% of the
 failing endpoints, so a run reaches routing in hours. The limit is ``setup_endpoint_pct`` in the flow settings.
 
+The functional constraints take no hold check on the paths from ``rst_n`` and ``aresetn``, because both resets
+are asserted asynchronously. In scan test the tester drives them, and the first stage of each reset
+synchronizer then has a hold check. From the clock tree on, the flow gives both ports a minimum input delay of
+zero from the mean clock arrival, so hold repair covers those paths in every stage.
+
+Design repair at global route keeps a margin of 25% on slew and 15% on load, because detailed routing adds wire
+to the global router's estimate.
+
 Clock tree
 ----------
 
@@ -173,7 +181,15 @@ Clock tree
 edge. Each clock has its own tree of BUFx12 (LVT) buffers, with clock wires estimated on M5 (about 19 ohm/um,
 against the platform's default of 51). The 13 macro clock pins are detached while the trees are built, because
 the tree builder would give them a tree of their own that clocks them ahead of their registers. Afterwards each
-macro pin joins the leaf net of the nearest register on ``clk``.
+macro pin joins the leaf net of the nearest register that was on the macro's own ``clk`` net before the tree,
+so no macro is clocked from behind a clock gate.
+
+The tree builder places its branch buffers on a regular grid and then legalizes every buffer that falls on a
+macro to the macro's nearest edge, which is often the side away from the branch's loads. Such a buffer drives up
+to 16 leaf buffers over 100 to 150 um of wire, and on routed parasitics the far end of that net was clocked up to
+160 ps late. After the tree is built, every tree buffer more than 10 um from the centre of its loads is moved to
+that centre, from the leaves up to the root, so the long wire lands on the parent's net, where it has a single
+load.
 
 ``clk`` and ``aclk`` are timed together, so the mean clock latency at the registers on paths between them must
 match. The ``aclk`` tree has three levels against seven for ``clk``, so buffers are added at the ``aclk`` root
@@ -233,3 +249,14 @@ rounds, and the full global route ended with none after ten extra rounds, at 28%
    * - M7
      - vertical
      - 0.20
+
+Routed repair
+-------------
+
+The placement and global-route estimates miss the extracted parasitics by tens of picoseconds on long nets, so a
+last repair stage works on the routed design. It extracts the parasitics, repairs slew and load, then setup,
+then hold with a margin of 10 ps, and legalizes only the cells that were added or resized, with every other cell
+locked. The global router updates the guides of every net whose pins changed. The detailed router does not take
+the nets of a database as routed, so every signal wire is removed and the design is routed again from the guides,
+with antenna repair as in the routing stage.
+

@@ -12,6 +12,7 @@ detailed_placement
 
 # timing on the built tree
 read_constraints_on_tree
+constrain_reset_hold
 estimate_parasitics -placement
 report_stage cts_tree
 

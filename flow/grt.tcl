@@ -3,6 +3,7 @@ source flow/lib.tcl
 
 load_stage cts
 read_constraints_on_tree
+constrain_reset_hold
 set reports [file join $::env(BUILD_DIR) reports]
 file mkdir $reports
 

@@ -45,6 +45,17 @@ proc free_test_controls {} {
   source constraints/nhr_tester.sdc
 }
 
+# The tester also drives both resets, so in scan test the first stage of each synchronizer has a hold check
+# that the functional constraints leave out, and the flow repairs it along with the rest. A delay with a
+# reference pin can't be replaced, so this comes after the stage's last reading of the SDC.
+proc constrain_reset_hold {} {
+  foreach {port clock} {rst_n clk aresetn aclk} {
+    unset_path_exceptions -hold -from [get_ports $port]
+    unset_input_delay -min -clock $clock [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+  }
+}
+
 proc check_constraints {} {
   sta::with_output_to_variable report { check_setup -verbose }
   if {[string trim $report] ne ""} {

@@ -120,6 +120,10 @@ set route_end_iteration 64
 set route_slew_margin_pct 25
 set route_cap_margin_pct 15
 
+# routed repair
+# hold is repaired on extracted parasitics here, so it needs less margin than at the earlier stages
+set eco_hold_margin_ps 10
+
 # finish
 # each threshold voltage has its own implant, so every flavour needs its own fillers
 set fill_cells {}

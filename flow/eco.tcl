@@ -1,0 +1,110 @@
+source $::env(FLOW_SETUP)
+source flow/lib.tcl
+
+load_stage route
+read_constraints_on_tree
+constrain_reset_hold
+set build $::env(BUILD_DIR)
+set reports [file join $build reports]
+set block [ord::get_db_block]
+
+# extracted parasitics of the routed design
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+report_stage eco_initial
+
+# cells and nets before the repair
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+
+proc cell_state {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# slew and load, then setup and hold, on extracted parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -max_utilization $repair_max_utilization
+repair_timing -setup -max_utilization $repair_max_utilization -repair_tns $setup_endpoint_pct \
+  -max_iterations $setup_iterations -verbose
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
+
+# Only new and resized cells are legalized, because a moved neighbour would lose its routed pins.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] end] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# guides for every net whose pins changed, moved or were resized
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set changed [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} break
+    set inst [$iterm getInst]
+    set changed [expr {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]}]
+  }
+  incr changed_nets $changed
+}
+puts "eco: $changed_nets nets changed"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# The detailed router reads no routed net as done when it starts from a database, so every signal wire is
+# removed and the whole design is routed again from the guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/eco_antennas.rpt]} {incr round} {
+  repair_antennas -iterations 1
+  detailed_route {*}$route_args
+}
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+global_connect
+check_supplies
+save_stage eco
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco.spef
+}
+report_stage eco
