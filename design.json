@@ -62,7 +62,8 @@
       "+test=recursion",
       "+test=errors",
       "+test=flow",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=lanes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -196,13 +196,24 @@ Runs
        object one swap with ``moved`` set. Each trial takes three updater entries, so over the 16
        trials the write lands in every entry of the queue.
      -
+   * - ``+test=lanes``
+     - a walk on the third lane beside a lane that waits for its object bank. The 140 objects of
+       route 0, all in bank 0, are marked while the swap bus is stalled, so that the resolver then
+       takes bank 0 in every cycle. Route 2 is walked by two lanes, forward over 40 objects of bank 1
+       and backward over 12 of bank 0, where that lane waits. Route 1, whose only object (3) is in
+       bank 3 and whose word is in route bank 1, is walked next on the third lane, and its swap
+       must be taken within 31 cycles of the event and before that of object 560, the last of the
+       backlog, which is stale. Every object, the tables and the counters are checked against the
+       model.
+     -
 
 Figures
 -------
 
 Each figure is printed as a ``FIGURE`` line. Sign-off takes ``cycles`` from the workload run and
 holds ``cycles_per_object``, ``single_list_cycles_per_object`` and ``mbist_cycles`` to their
-limits as goals. The bench itself fails a run only on ``walk_swap_latency_cycles``. The power
+limits as goals. The bench itself fails a run only on ``walk_swap_latency_cycles`` and on the
+walk latency of ``lanes``. The power
 analysis takes the window between ``workload_start_ns`` and ``workload_end_ns``.
 
 .. list-table::
@@ -269,6 +280,12 @@ Where the Interface chapter leaves a detail open, the bench takes the reading be
   read, 2 for the check-and-set, 2 for the find-first-set, 12 from dequeue to the output queue
   (the plan's limit), 1 for the output register and 1 for the transfer. The bench cannot see the
   dequeue, so this bound stands in for the dequeue-to-swap limit.
+- The walk of route 1 in ``lanes`` must deliver its swap within 31 cycles of the event. Lanes ask
+  for object banks in lane order below the updater and the resolver, so a lane whose bank nobody
+  else asks for is not held up by a lane that waits for another bank. The bound is the 25 cycles
+  of an idle walk plus 3 cycles for each of the two bank 0 objects that can be ahead of object 3
+  between the find-first-set and the dequeue, because the re-read and the cycle 10 claim of
+  earlier lookups take bank 0 before a dequeue.
 - A ``WALK`` mark of an object at or above ``NUM_OBJECTS`` is answered OKAY, like command 0.
 - Ready signals must be low for the 3 cycles after a reset is released, also after a pulse of the
   minimum length (4 ``aclk`` cycles for ``aresetn``), although its effects may start as late as 5
@@ -350,7 +367,7 @@ is produced only through ``BIST_CTRL.inject``, which flips the comparison of one
 path of each comparator other than those of macros 4 and 12 is not exercised.
 
 Some mutants change no behaviour that the Interface chapter or the Core chapter defines, and no
-check is written for them. Two of them are in the updater.
+check is written for them. Three of them are in the updater and one in the BIST controller.
 
 - The free-slot hint (``done_hint``) held inactive. The hint lets an entry issue in the cycle in
   which the head slot is sure to leave a full ring. Without it the entry issues one cycle later,
@@ -362,3 +379,12 @@ check is written for them. Two of them are in the updater.
   that slot 0 makes to bank 1. In that cycle the updater does not request bank 0, or the issue
   stage requests it and sets the flag itself, and the route arbiter reads the soft flag only
   together with the request. The bank's grants and writes are therefore unchanged in every cycle.
+- The flush term of ``walk_hold`` held inactive, so the walker hold rises one cycle late at the
+  start of a relink. A walk can start in that cycle, and the relink, which waits for an idle
+  walker, then runs after it. That order is also the one seen when the walk arrives a cycle
+  earlier, so only the timing of the relink moves (``relink_cycles_per_object`` was 26.958 with
+  the mutant and 25.974 without).
+- The reset value of the first stage of the TAP abort toggle's synchronizer (``u_tap_sync``)
+  inverted. After a core reset the false toggle reaches the compare of the two delayed stages
+  while the settled TAP reset is still low, and that flag masks every TAP request in those
+  cycles, so no abort is seen.

@@ -293,6 +293,7 @@ module nhr_tb;
   bit [19:0] current_adj[NUM_OBJECTS];
   int swap_count[NUM_OBJECTS];
   bit [47:0] swap_last[NUM_OBJECTS];
+  longint swap_cycle[NUM_OBJECTS];
   bit [47:0] swap_log[$];
 
   function void swap_taken(bit [47:0] word, longint at);
@@ -318,6 +319,7 @@ module nhr_tb;
     swap_sequence++;
     swap_count[object]++;
     swap_last[object] = word;
+    swap_cycle[object] = at;
     if (!swap_checks) begin
       return;
     end
@@ -3519,12 +3521,92 @@ module nhr_tb;
     check_counters("hazard counters", walk_tolerance(), 0);
   endtask
 
+  //------------------------------------------------------------------
+  // a third lane beside a lane that waits for its bank
+  //------------------------------------------------------------------
+
+  // Route 0 holds 140 objects of bank 0, marked while the swap bus is stalled, so that the
+  // resolver then takes bank 0 in every cycle for several hundred cycles. Its last object is
+  // stale, and its swap shows when that backlog ends. Route 2 is walked by two lanes, forward
+  // over 40 objects of bank 1 and backward over 12 of bank 0, where that lane waits. Route 1
+  // holds object 3 alone, in bank 3 and on route bank 1, which nothing else uses.
+  localparam int BACKLOG_ROUTE = 0;
+  localparam int LONE_ROUTE = 1;
+  localparam int PAIR_ROUTE = 2;
+  localparam int FILLER_ROUTE = 4;
+  localparam int LONE_OBJECT = 3;
+  localparam int LAST_BACKLOG_OBJECT = 560;
+
+  // The walk of route 1 meets no contention, except that up to two bank 0 objects can be ahead
+  // of object 3 between the find-first-set and the dequeue. Each takes up to three cycles there,
+  // because the re-read and the cycle 10 claim of earlier lookups go before a dequeue.
+  localparam int LANE_SWAP_LIMIT = WALK_SWAP_LIMIT + 6;
+
+  task automatic test_lanes();
+    longint accepted;
+    longint latency;
+    watchdog_cycles = 40000;
+    model.clear_tables();
+    add_route(BACKLOG_ROUTE, 20'h01000);
+    add_route(LONE_ROUTE, 20'h01001);
+    add_route(PAIR_ROUTE, 20'h01002);
+    add_route(FILLER_ROUTE, 20'h01004);
+    for (int k = 1; k <= 140; k++) begin
+      add_object(4 * k, address_in_route(BACKLOG_ROUTE));
+    end
+    add_object(LONE_OBJECT, address_in_route(LONE_ROUTE));
+    for (int k = 0; k < 40; k++) begin
+      add_object(561 + 4 * k, address_in_route(PAIR_ROUTE));
+    end
+    for (int k = 0; k < 12; k++) begin
+      add_object(720 + 4 * k, address_in_route(PAIR_ROUTE));
+    end
+    for (int k = 0; k < 24; k++) begin
+      add_object(2 + 4 * k, address_in_route(FILLER_ROUTE));
+    end
+    bring_up(FILLER_ROUTE + 1);
+    make_stale(LONE_OBJECT, 20'h0DEAD);
+    make_stale(LAST_BACKLOG_OBJECT, 20'h0BEEF);
+    wait_idle("lanes set-up");
+
+    // fill the swap queue, then mark the backlog while the resolver cannot issue
+    begin_phase();
+    swap_ready_percent = 0;
+    send_event(update_event(FILLER_ROUTE, 20'h03004));
+    wait_events_sent();
+    wait_cycles(200);
+    send_event(walk_event(BACKLOG_ROUTE));
+    wait_events_sent();
+    wait_cycles(400);
+    swap_ready_percent = 100;
+    wait_cycles(60);
+
+    // the pair takes lanes 0 and 1, so route 1 goes to lane 2
+    send_event(walk_event(PAIR_ROUTE));
+    send_event(walk_event(LONE_ROUTE));
+    wait_events_sent();
+    accepted = last_accept_cycle;
+    wait_quiet("lanes");
+    check_objects("lanes");
+    check(swap_count[LONE_OBJECT] == 1, $sformatf("lanes: object %0d got %0d swaps", LONE_OBJECT, swap_count[LONE_OBJECT]));
+    latency = swap_cycle[LONE_OBJECT] - accepted;
+    $display("lanes: object %0d swapped %0d cycles after the walk of route %0d, object %0d %0d cycles after", LONE_OBJECT,
+             latency, LONE_ROUTE, LAST_BACKLOG_OBJECT, swap_cycle[LAST_BACKLOG_OBJECT] - accepted);
+    check(latency <= LANE_SWAP_LIMIT, $sformatf("lanes: walk of route %0d took %0d cycles to its swap, limit %0d",
+                                                LONE_ROUTE, latency, LANE_SWAP_LIMIT));
+    check(swap_cycle[LONE_OBJECT] < swap_cycle[LAST_BACKLOG_OBJECT],
+          $sformatf("lanes: object %0d swapped after object %0d, which was pending first with a higher number",
+                    LONE_OBJECT, LAST_BACKLOG_OBJECT));
+    check_tables("lanes tables", FILLER_ROUTE + 1, 1);
+    check_counters("lanes counters", walk_tolerance());
+  endtask
+
   // Each run has its own process, so that no single generated function holds every test.
   bit bench_ready = 0;
   bit test_done = 0;
 
   function bit known_test(string name);
-    return name == "workload" || name == "single" || name == "bist" || name == "resets" || name == "resync" || name == "recursion" || name == "errors" || name == "flow" || name == "hazards";
+    return name == "workload" || name == "single" || name == "bist" || name == "resets" || name == "resync" || name == "recursion" || name == "errors" || name == "flow" || name == "hazards" || name == "lanes";
   endfunction
 
   initial begin
@@ -3595,6 +3677,14 @@ module nhr_tb;
     wait (bench_ready);
     if (test_name == "hazards") begin
       test_hazards();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "lanes") begin
+      test_lanes();
       test_done = 1;
     end
   end
