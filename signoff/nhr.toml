@@ -123,15 +123,16 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# bumps on a 50 um pitch, VDD and VSS in a checkerboard, each on its own net's M9 strap
-# Each bump feeds its strap over the 16 um of its pad, so it gets four points 4 um apart around the bump centre
-# that flow/nhr/pdn.tcl writes to build/nhr/bumps.csv. With one point at the centre alone, the VSS bumps, whose
-# M8 crossing lies 1.8 um below the centre, fed the grid 48 um away (runs/2026-12-23-full-pass).
+# bumps on a 50 um pitch, VDD and VSS in a checkerboard
+# Each bump feeds every M9 strap of its own net under its 16 um pad, at four points 4 um apart along the pad.
+# With one point at the centre alone, the VSS bumps of the earlier grid, whose M8 crossing lay 1.8 um below the
+# centre, fed it 48 um away in the first full pass.
 [power]
 # The all-macro BIST run draws more than the full-table change (86.8 against 82.1 mW, run 2026-12-23-full-pass),
 # so it is the workload, from the run's start to its done flag.
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-sources.VDD = [["M9", 43.660, 27.430], ["M9", 43.660, 31.430], ["M9", 43.660, 35.430], ["M9", 43.660, 39.430], ["M9", 43.660, 127.430], ["M9", 43.660, 131.430], ["M9", 43.660, 135.430], ["M9", 43.660, 139.430], ["M9", 93.660, 77.430], ["M9", 93.660, 81.430], ["M9", 93.660, 85.430], ["M9", 93.660, 89.430], ["M9", 143.660, 27.430], ["M9", 143.660, 31.430], ["M9", 143.660, 35.430], ["M9", 143.660, 39.430], ["M9", 143.660, 127.430], ["M9", 143.660, 131.430], ["M9", 143.660, 135.430], ["M9", 143.660, 139.430], ["M9", 193.660, 77.430], ["M9", 193.660, 81.430], ["M9", 193.660, 85.430], ["M9", 193.660, 89.430], ["M9", 243.660, 27.430], ["M9", 243.660, 31.430], ["M9", 243.660, 35.430], ["M9", 243.660, 39.430], ["M9", 243.660, 127.430], ["M9", 243.660, 131.430], ["M9", 243.660, 135.430], ["M9", 243.660, 139.430], ["M9", 293.660, 77.430], ["M9", 293.660, 81.430], ["M9", 293.660, 85.430], ["M9", 293.660, 89.430]]
-sources.VSS = [["M9", 40.060, 77.430], ["M9", 40.060, 81.430], ["M9", 40.060, 85.430], ["M9", 40.060, 89.430], ["M9", 90.060, 27.430], ["M9", 90.060, 31.430], ["M9", 90.060, 35.430], ["M9", 90.060, 39.430], ["M9", 90.060, 127.430], ["M9", 90.060, 131.430], ["M9", 90.060, 135.430], ["M9", 90.060, 139.430], ["M9", 140.060, 77.430], ["M9", 140.060, 81.430], ["M9", 140.060, 85.430], ["M9", 140.060, 89.430], ["M9", 190.060, 27.430], ["M9", 190.060, 31.430], ["M9", 190.060, 35.430], ["M9", 190.060, 39.430], ["M9", 190.060, 127.430], ["M9", 190.060, 131.430], ["M9", 190.060, 135.430], ["M9", 190.060, 139.430], ["M9", 240.060, 77.430], ["M9", 240.060, 81.430], ["M9", 240.060, 85.430], ["M9", 240.060, 89.430], ["M9", 290.060, 27.430], ["M9", 290.060, 31.430], ["M9", 290.060, 35.430], ["M9", 290.060, 39.430], ["M9", 290.060, 127.430], ["M9", 290.060, 131.430], ["M9", 290.060, 135.430], ["M9", 290.060, 139.430]]
+# written by scripts/bump_sources.py from the bumps.csv of flow/nhr/pdn.tcl
+sources.VDD = [["M9", 37.693, 27.430], ["M9", 37.693, 31.430], ["M9", 37.693, 35.430], ["M9", 37.693, 39.430], ["M9", 43.249, 27.430], ["M9", 43.249, 31.430], ["M9", 43.249, 35.430], ["M9", 43.249, 39.430], ["M9", 48.805, 27.430], ["M9", 48.805, 31.430], ["M9", 48.805, 35.430], ["M9", 48.805, 39.430], ["M9", 37.693, 127.430], ["M9", 37.693, 131.430], ["M9", 37.693, 135.430], ["M9", 37.693, 139.430], ["M9", 43.249, 127.430], ["M9", 43.249, 131.430], ["M9", 43.249, 135.430], ["M9", 43.249, 139.430], ["M9", 48.805, 127.430], ["M9", 48.805, 131.430], ["M9", 48.805, 135.430], ["M9", 48.805, 139.430], ["M9", 87.697, 77.430], ["M9", 87.697, 81.430], ["M9", 87.697, 85.430], ["M9", 87.697, 89.430], ["M9", 93.253, 77.430], ["M9", 93.253, 81.430], ["M9", 93.253, 85.430], ["M9", 93.253, 89.430], ["M9", 98.809, 77.430], ["M9", 98.809, 81.430], ["M9", 98.809, 85.430], ["M9", 98.809, 89.430], ["M9", 137.701, 27.430], ["M9", 137.701, 31.430], ["M9", 137.701, 35.430], ["M9", 137.701, 39.430], ["M9", 143.257, 27.430], ["M9", 143.257, 31.430], ["M9", 143.257, 35.430], ["M9", 143.257, 39.430], ["M9", 148.813, 27.430], ["M9", 148.813, 31.430], ["M9", 148.813, 35.430], ["M9", 148.813, 39.430], ["M9", 137.701, 127.430], ["M9", 137.701, 131.430], ["M9", 137.701, 135.430], ["M9", 137.701, 139.430], ["M9", 143.257, 127.430], ["M9", 143.257, 131.430], ["M9", 143.257, 135.430], ["M9", 143.257, 139.430], ["M9", 148.813, 127.430], ["M9", 148.813, 131.430], ["M9", 148.813, 135.430], ["M9", 148.813, 139.430], ["M9", 187.705, 77.430], ["M9", 187.705, 81.430], ["M9", 187.705, 85.430], ["M9", 187.705, 89.430], ["M9", 193.261, 77.430], ["M9", 193.261, 81.430], ["M9", 193.261, 85.430], ["M9", 193.261, 89.430], ["M9", 198.817, 77.430], ["M9", 198.817, 81.430], ["M9", 198.817, 85.430], ["M9", 198.817, 89.430], ["M9", 237.709, 27.430], ["M9", 237.709, 31.430], ["M9", 237.709, 35.430], ["M9", 237.709, 39.430], ["M9", 243.265, 27.430], ["M9", 243.265, 31.430], ["M9", 243.265, 35.430], ["M9", 243.265, 39.430], ["M9", 248.821, 27.430], ["M9", 248.821, 31.430], ["M9", 248.821, 35.430], ["M9", 248.821, 39.430], ["M9", 237.709, 127.430], ["M9", 237.709, 131.430], ["M9", 237.709, 135.430], ["M9", 237.709, 139.430], ["M9", 243.265, 127.430], ["M9", 243.265, 131.430], ["M9", 243.265, 135.430], ["M9", 243.265, 139.430], ["M9", 248.821, 127.430], ["M9", 248.821, 131.430], ["M9", 248.821, 135.430], ["M9", 248.821, 139.430], ["M9", 287.713, 77.430], ["M9", 287.713, 81.430], ["M9", 287.713, 85.430], ["M9", 287.713, 89.430], ["M9", 293.269, 77.430], ["M9", 293.269, 81.430], ["M9", 293.269, 85.430], ["M9", 293.269, 89.430], ["M9", 298.825, 77.430], ["M9", 298.825, 81.430], ["M9", 298.825, 85.430], ["M9", 298.825, 89.430]]
+sources.VSS = [["M9", 34.915, 77.430], ["M9", 34.915, 81.430], ["M9", 34.915, 85.430], ["M9", 34.915, 89.430], ["M9", 40.471, 77.430], ["M9", 40.471, 81.430], ["M9", 40.471, 85.430], ["M9", 40.471, 89.430], ["M9", 46.027, 77.430], ["M9", 46.027, 81.430], ["M9", 46.027, 85.430], ["M9", 46.027, 89.430], ["M9", 84.919, 27.430], ["M9", 84.919, 31.430], ["M9", 84.919, 35.430], ["M9", 84.919, 39.430], ["M9", 90.475, 27.430], ["M9", 90.475, 31.430], ["M9", 90.475, 35.430], ["M9", 90.475, 39.430], ["M9", 96.031, 27.430], ["M9", 96.031, 31.430], ["M9", 96.031, 35.430], ["M9", 96.031, 39.430], ["M9", 84.919, 127.430], ["M9", 84.919, 131.430], ["M9", 84.919, 135.430], ["M9", 84.919, 139.430], ["M9", 90.475, 127.430], ["M9", 90.475, 131.430], ["M9", 90.475, 135.430], ["M9", 90.475, 139.430], ["M9", 96.031, 127.430], ["M9", 96.031, 131.430], ["M9", 96.031, 135.430], ["M9", 96.031, 139.430], ["M9", 134.923, 77.430], ["M9", 134.923, 81.430], ["M9", 134.923, 85.430], ["M9", 134.923, 89.430], ["M9", 140.479, 77.430], ["M9", 140.479, 81.430], ["M9", 140.479, 85.430], ["M9", 140.479, 89.430], ["M9", 146.035, 77.430], ["M9", 146.035, 81.430], ["M9", 146.035, 85.430], ["M9", 146.035, 89.430], ["M9", 184.927, 27.430], ["M9", 184.927, 31.430], ["M9", 184.927, 35.430], ["M9", 184.927, 39.430], ["M9", 190.483, 27.430], ["M9", 190.483, 31.430], ["M9", 190.483, 35.430], ["M9", 190.483, 39.430], ["M9", 196.039, 27.430], ["M9", 196.039, 31.430], ["M9", 196.039, 35.430], ["M9", 196.039, 39.430], ["M9", 184.927, 127.430], ["M9", 184.927, 131.430], ["M9", 184.927, 135.430], ["M9", 184.927, 139.430], ["M9", 190.483, 127.430], ["M9", 190.483, 131.430], ["M9", 190.483, 135.430], ["M9", 190.483, 139.430], ["M9", 196.039, 127.430], ["M9", 196.039, 131.430], ["M9", 196.039, 135.430], ["M9", 196.039, 139.430], ["M9", 234.931, 77.430], ["M9", 234.931, 81.430], ["M9", 234.931, 85.430], ["M9", 234.931, 89.430], ["M9", 240.487, 77.430], ["M9", 240.487, 81.430], ["M9", 240.487, 85.430], ["M9", 240.487, 89.430], ["M9", 246.043, 77.430], ["M9", 246.043, 81.430], ["M9", 246.043, 85.430], ["M9", 246.043, 89.430], ["M9", 284.935, 27.430], ["M9", 284.935, 31.430], ["M9", 284.935, 35.430], ["M9", 284.935, 39.430], ["M9", 290.491, 27.430], ["M9", 290.491, 31.430], ["M9", 290.491, 35.430], ["M9", 290.491, 39.430], ["M9", 296.047, 27.430], ["M9", 296.047, 31.430], ["M9", 296.047, 35.430], ["M9", 296.047, 39.430], ["M9", 284.935, 127.430], ["M9", 284.935, 131.430], ["M9", 284.935, 135.430], ["M9", 284.935, 139.430], ["M9", 290.491, 127.430], ["M9", 290.491, 131.430], ["M9", 290.491, 135.430], ["M9", 290.491, 139.430], ["M9", 296.047, 127.430], ["M9", 296.047, 131.430], ["M9", 296.047, 135.430], ["M9", 296.047, 139.430]]

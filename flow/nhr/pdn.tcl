@@ -20,12 +20,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 25.0 -offset 3.0
 
-# M8 and M9 strap pairs run under each row and column of bumps, each bump landing on its own net's strap
-set pair_offset [expr {($top_strap_width + $top_strap_spacing) / 2}]
-add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_y0 - $margin_y - $pair_offset}]
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_x0 - $margin_x - $pair_offset}]
+# M8 and M9 straps of both nets, each bump centred between a VDD and a VSS strap
+set top_strap_spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
+# M8 ends at least one M6 pitch (5.4) below the core's top edge. A strap above the last M6 straps would lengthen
+# the M7 straps, which must keep their length when the grid is rebuilt on a routed block.
+set m8_offset [expr {fmod($bump_y0 - $margin_y - $top_strap_pitch / 4, $top_strap_pitch)}]
+set m8_span [expr {$core_height - 5.4 - $m8_offset - ($top_strap_pitch + $top_strap_width) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch \
+  -offset $m8_offset -number_of_straps [expr {int($m8_span / $top_strap_pitch) + 1}]
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch \
+  -offset [expr {fmod($bump_x0 - $margin_x - $top_strap_pitch / 4, $top_strap_pitch)}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -42,7 +46,8 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# bump feed points for the drop analysis: each bump lands on the nearest M9 strap of its own net
+# bump feed points for the drop analysis
+# A pad reaches every M9 strap of its own net under it, and each of these straps gets four points along the pad.
 set straps {VDD {} VSS {}}
 foreach net {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -53,17 +58,28 @@ foreach net {VDD VSS} {
     }
   }
 }
+set pad_reach [expr {($bump_pad - $top_strap_width) / 2}]
 set bumps [open [file join $::env(BUILD_DIR) bumps.csv] w]
-puts $bumps "net,layer,x,y"
+puts $bumps "net,bump_x,bump_y,layer,x,y"
 for {set column 0} {$column < $bump_columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set x [expr {$bump_x0 + $column * $bump_pitch}]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
-    set nearest [lindex [lsort -real -command [list apply {{x a b} {
-      expr {abs($a - $x) < abs($b - $x) ? -1 : 1}
-    }} $x] [lsort -unique -real [dict get $straps $net]]] 0]
-    puts $bumps [format "%s,M9,%.3f,%.3f" $net $nearest $y]
+    set landed 0
+    foreach strap [lsort -unique -real [dict get $straps $net]] {
+      if {abs($strap - $x) > $pad_reach} {
+        continue
+      }
+      incr landed
+      for {set point 0} {$point < 4} {incr point} {
+        set feed_y [expr {$y + ($point - 1.5) * $bump_pad / 4}]
+        puts $bumps [format "%s,%.3f,%.3f,M9,%.3f,%.3f" $net $x $y $strap $feed_y]
+      }
+    }
+    if {!$landed} {
+      error "bump at ($x, $y) has no $net strap under its pad"
+    }
   }
 }
 close $bumps

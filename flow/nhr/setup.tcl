@@ -72,8 +72,10 @@ set centre_pitch 1.0
 
 # power grid
 set bump_pitch 50.0
+set bump_pad 16.0
 set top_strap_width 1.6
-set top_strap_spacing 2.0
+# nine strap pairs a bump pitch put three straps of each net under every pad
+set top_strap_pitch 5.556
 
 # scan
 set scan_chains 16
