@@ -138,15 +138,17 @@ Power grid
      - 0.544
      - 25.0
    * - M8
-     - horizontal strap pairs under each bump row
-     - 1.6, pair spacing 2.0
-     - 50.0
+     - horizontal straps, VDD and VSS alternating over the core
+     - 1.6
+     - 5.556 a pair
    * - M9
-     - vertical strap pairs under each bump column
-     - 1.6, pair spacing 2.0
-     - 50.0
+     - vertical straps, VDD and VSS alternating over the core
+     - 1.6
+     - 5.556 a pair
 
-Signals use M2 to M7, and M8 and M9 carry only the supplies. The bumps form a 6 by 3 array on a 50 pitch, centred on the die, with VDD and VSS alternating in a checkerboard. Each bump lands on the M9 strap of its own net in the pair under its column, and the flow writes these feed points to ``bumps.csv`` for the drop analysis. Each macro has a grid of its own that joins its M4 supply rails to the M5 straps passing over it. The M6 to M7 and M8 to M9 via arrays use a cut pitch of 0.078 and 0.114, because the tool's default arrays break the kit's cut spacing there.
+Signals use M2 to M7, and M8 and M9 carry only the supplies. The bumps form a 6 by 3 array on a 50 pitch, centred on the die, with VDD and VSS alternating in a checkerboard. Nine strap pairs fit a bump pitch, so each bump sits between a VDD and a VSS strap and its 16 um pad covers three M9 straps of its own net. The flow writes four feed points along the pad on each of these straps to ``bumps.csv`` for the drop analysis. M8 ends one M6 pitch below the core's top edge, so the M7 straps keep their length.
+
+With strap pairs under the bump rows and columns alone, the all-macro BIST dropped 6.44% on VDD, because each bump fed a single strap of 0.25 ohm/um and the current spread along it at about 1 mV a micrometre. With the straps over the whole core it drops 2.30% on VDD and 2.18% on VSS (run ``2026-12-23-grid-straps``). Of the 16.1 mV at the worst cell, about 9.5 mV arises in M5 and below, in the two south channels beside the trie macros (x 97 to 105 and 142 to 150), which are 8 wide and get a single M5 strap of each net. Each macro has a grid of its own that joins its M4 supply rails to the M5 straps passing over it. The M6 to M7 and M8 to M9 via arrays use a cut pitch of 0.078 and 0.114, because the tool's default arrays break the kit's cut spacing there.
 
 Constraints at the ports
 ------------------------

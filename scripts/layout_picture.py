@@ -7,6 +7,7 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--layers", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1000)
+parser.add_argument("--supply", action="store_true", help="draw only the M8 and M9 straps")
 args = parser.parse_args()
 
 view = lay.LayoutView()
@@ -17,7 +18,9 @@ view.set_config("background-color", "#000000")
 
 # routing and macros only: the cell layers, M1 and the M8 and M9 supply straps would cover the rest
 for layer in view.each_layer():
-    if layer.source_layer < 20 or layer.source_layer in (80, 85, 90, 95):
+    if args.supply:
+        layer.visible = layer.source_layer in (80, 90)
+    elif layer.source_layer < 20 or layer.source_layer in (80, 85, 90, 95):
         layer.visible = False
 box = view.active_cellview().layout().top_cell().dbbox()
 height = int(args.width * box.height() / box.width())
