@@ -95,3 +95,27 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - not run
      - 29,152 (55%)
+   * - 2026-12-23-grid-straps
+     - power and IR drop on the first pass's routed database with the new M8 and M9 straps
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 routing violations; DRC passes
+     - 29,131 (55.1%)
+   * - 2026-12-23-lanes-mutant
+     - bench and mutants on the frozen RTL with ``test=lanes``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 2026-12-23-frozen-full
+     - detailed route, not finished in the session (63 router violations left)
+     - -79.4 at global route
+     - -43.6 at global route
+     - 0.0 at global route
+     - 0
+     - 63, still routing
+     - 29,242 (55%) at global route

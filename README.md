@@ -6,7 +6,7 @@ Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge rout
 
 The picture is drawn from the GDS of run `2026-12-23-full-pass`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup misses by 301 ps at SS, and slew, clock skew at port registers and hold in scan test are open. The frozen RTL has reached global route (-250.2 ps at the default 8 threads, -201.4 ps at 4) and has not been routed. Static IR drop is 6.44% at the higher workload against 2.4%. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup missed by 301 ps at SS, and slew, clock skew at port registers and hold in scan test were open. With the clock tree fixes of run `2026-12-23-frozen-full` (no macro on a gated clock, displaced tree buffers moved to their loads), the frozen RTL reached -79.4 ps at global route against -250.2 ps before, but its detailed route had not finished when the session ended, so the frozen RTL has no GDS or sign-off run yet. The new M8 and M9 straps bring the static IR drop to 2.30% against 2.4% on a rebuilt routed database (run `2026-12-23-grid-straps`). The routed repair stage has not yet run to the end. `signoff/pending` lists every open item with its figure.
 
 ## RTL freeze
 
@@ -22,11 +22,11 @@ The RTL is frozen at the merge of the updater's ring of capture slots (run `2026
 
 ## Targets and results
 
-Figures are from the first full pass (RTL before the freeze) unless a run on the frozen RTL is named.
+Figures are from the first full pass (RTL before the freeze) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -301.4 ps after routing, extracted (-24.9 ps at placement); frozen RTL -201.4 ps at global route | `2026-12-23-full-pass`, `2026-12-23-repair-768`, `2026-12-23-slot-ring` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -301.4 ps after routing, extracted (-24.9 ps at placement); frozen RTL -79.4 ps at global route, not yet routed | `2026-12-23-full-pass`, `2026-12-23-repair-768`, `2026-12-23-frozen-full` |
 | hold at FF | no negative slack | -3.3 ps in `func`; -57.1 ps in `shift` and `capture` on `aresetn` | `2026-12-23-full-pass` |
 | retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload` |
 | retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
@@ -40,9 +40,9 @@ Figures are from the first full pass (RTL before the freeze) unless a run on the
 | four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-23-full-pass` (`make xprop-sim`) |
 | clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 350.7 ps mean insertion, 142.9 ps skew at SS; crossing registers 8.6 ps apart | `2026-12-23-full-pass` (`make clock-report`) |
 | routing | signals on M1 to M7, no overflow, no violation | no global overflow; 0 router violations; routing, DRC and LVS checks pass | `2026-12-23-full-pass` |
-| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload at 86.8 mW: 6.44% on VDD, 6.13% on VSS; 8.06% at 1.25 times; full-table change at 82.1 mW: 4.63% and 5.25% | `2026-12-23-full-pass` |
+| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload at 86.8 mW: 6.44% on VDD, 6.13% on VSS with the earlier strap pairs (8.06% at 1.25 times); with the straps over the core 2.30% and 2.18% (2.88% at 1.25 times) on the same database rebuilt | `2026-12-23-full-pass`, `2026-12-23-grid-straps` |
 | coverage | 90% of lines and branches | 98.1% of lines, 95.9% of branches on the frozen RTL | `2026-12-23-slot-ring` |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 18 of 20 on the RTL before the freeze; 25 of 30 and 18 of 20 on the frozen RTL, whose two new survivors change nothing at the ports | `2026-12-23-full-pass`, `2026-12-23-slot-ring` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 on the frozen RTL, with the bench run `test=lanes` | `2026-12-23-lanes-mutant` |
 | sign-off | SIGNOFF PASS in all four modes | SIGNOFF FAIL: gatesim, structure, crossings, power, ir, slack, clocks and electrical fail | `2026-12-23-full-pass` |
 
 The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them.
@@ -55,7 +55,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 |---|---|
 | `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make place` | synthesis, floorplan, placement and timing repair |
-| `make signoff` | the whole flow to GDS and the hand-off views from a clean checkout, then the full sign-off run and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation) |
+| `make signoff` | the whole flow to GDS, the routed repair stage included, and the hand-off views from a clean checkout, then the full sign-off run and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation) |
 | `make views` | the hand-off views in `build/nhr/views/`: GDS, LEF abstract, netlist, SPEF, Liberty for SS and FF (one session a corner) and the SDC of each mode |
 
 `build/` holds every database and report and is not committed. Each stage keeps a key of its inputs' hashes and reruns only when their content changes.
