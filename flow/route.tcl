@@ -7,7 +7,9 @@ set reports [file join $::env(BUILD_DIR) reports]
 
 # detailed route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -verbose 1]
+# a marker report every five rounds shows where a slow route is stuck
+set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
+  -verbose 1]
 detailed_route {*}$route_args
 
 # antennas, with one more route for each repair
