@@ -8,10 +8,8 @@ set build $::env(BUILD_DIR)
 set reports [file join $build reports]
 set block [ord::get_db_block]
 
-# extracted parasitics of the routed design
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/route.spef
+# The routed parasitics come from the route stage's own extraction, because the extractor reorders the
+# wires in memory and the router then reads every routed net as a short.
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
@@ -65,8 +63,8 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# guides for every net whose pins changed, moved or were resized
-set changed_nets 0
+# guides and new wires only for nets whose pins changed, moved or were resized
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set changed [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [net_pins $net]}]
@@ -75,20 +73,22 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     set changed [expr {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]}]
   }
-  incr changed_nets $changed
+  if {$changed} {
+    lappend changed_nets $net
+  }
 }
-puts "eco: $changed_nets nets changed"
+puts "eco: [llength $changed_nets] nets changed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# The detailed router reads no routed net as done when it starts from a database, so every signal wire is
-# removed and the whole design is routed again from the guides.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# the router keeps every net that still has its wire
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 
-set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1]
+set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 \
+  -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/eco_antennas.rpt]} {incr round} {
   repair_antennas -iterations 1
@@ -102,6 +102,7 @@ global_connect
 check_supplies
 save_stage eco
 
+define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/eco.spef
 foreach corner {slow fast} {

@@ -22,3 +22,8 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 save_stage route
+
+# parasitics for the routed repair, extracted after the save
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [file join $::env(BUILD_DIR) route.spef]
