@@ -117,8 +117,10 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key
 
 eco: $(BUILD)/eco.odb
 
-# fill, hand-off views and GDS
-$(BUILD)/final.key: $(BUILD)/eco.odb flow/finish.tcl $(FLOW_LIB) $(SDC) scripts/stream_gds.py FORCE
+# fill, hand-off views and GDS, from the routed design or, with FINISH_FROM=eco, from the routed repair
+export FINISH_FROM ?= route
+
+$(BUILD)/final.key: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_LIB) $(SDC) scripts/stream_gds.py FORCE
 	$(key)
 
 $(BUILD)/final.odb: $(BUILD)/final.key

@@ -256,9 +256,11 @@ Routed repair
 -------------
 
 The placement and global-route estimates miss the extracted parasitics by tens of picoseconds on long nets, so a
-last repair stage works on the routed design. It extracts the parasitics, repairs slew and load, then setup,
-then hold with a margin of 10 ps, and legalizes only the cells that were added or resized, with every other cell
-locked. The global router updates the guides of every net whose pins changed. The detailed router does not take
-the nets of a database as routed, so every signal wire is removed and the design is routed again from the guides,
-with antenna repair as in the routing stage.
+last repair stage works on the routed design. The routing stage extracts the parasitics after it has saved its
+database, and the repair reads them from that file. Extraction reorders the wires in memory, and a detailed route
+in the same session then read every routed net as a short (over three million markers within its first round). The stage
+repairs slew and load, then setup, then hold with a margin of 10 ps, and legalizes only the cells that were added or
+resized, with every other cell locked. The global router updates the guides of every net whose pins changed, the
+wires of those nets are removed, and the detailed router routes them while it keeps every other net as it was.
+Antenna repair follows as in the routing stage.
 

@@ -1,7 +1,7 @@
 source $::env(FLOW_SETUP)
 source flow/lib.tcl
 
-load_stage eco
+load_stage $::env(FINISH_FROM)
 read_constraints_on_tree
 set build $::env(BUILD_DIR)
 
