@@ -119,3 +119,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 63, still routing
      - 29,242 (55%) at global route
+   * - 2026-12-23-routed-repair
+     - routed repair on the first pass's routed database, rerouting only the changed nets
+     - -329.0
+     - -424.0
+     - -22.5
+     - 0
+     - 2
+     - 29,174 (55%)

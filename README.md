@@ -55,7 +55,8 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 |---|---|
 | `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make place` | synthesis, floorplan, placement and timing repair |
-| `make signoff` | the whole flow to GDS, the routed repair stage included, and the hand-off views from a clean checkout, then the full sign-off run and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation) |
+| `make signoff` | the whole flow to GDS and the hand-off views from a clean checkout, then the full sign-off run and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation) |
+| `make eco`, `make signoff FINISH_FROM=eco` | the routed repair stage (extracted slew, setup and hold repair with only the changed nets routed again), and a whole run that finishes from it |
 | `make views` | the hand-off views in `build/nhr/views/`: GDS, LEF abstract, netlist, SPEF, Liberty for SS and FF (one session a corner) and the SDC of each mode |
 
 `build/` holds every database and report and is not committed. Each stage keeps a key of its inputs' hashes and reruns only when their content changes.
