@@ -262,5 +262,7 @@ in the same session then read every routed net as a short (over three million ma
 repairs slew and load, then setup, then hold with a margin of 10 ps, and legalizes only the cells that were added or
 resized, with every other cell locked. The global router updates the guides of every net whose pins changed, the
 wires of those nets are removed, and the detailed router routes them while it keeps every other net as it was.
-Antenna repair follows as in the routing stage.
+Antenna repair follows as in the routing stage. On the first pass's database it lowered TNS and hold but not setup WNS, because
+the resizer has no parasitics for the nets that it makes, so the finish stage starts from the routed design unless
+``FINISH_FROM=eco`` is given.
 

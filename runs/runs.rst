@@ -127,3 +127,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 2
      - 29,174 (55%)
+   * - 2026-12-23-frozen-grid
+     - detailed route, 16 router violations after 43 rounds and still running
+     - -99.8 at global route
+     - -69.2 at global route
+     - 0.0 at global route
+     - 0
+     - 16, still routing
+     - 29,249 (55%) at global route

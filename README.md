@@ -6,7 +6,7 @@ Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge rout
 
 The picture is drawn from the GDS of run `2026-12-23-full-pass`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup missed by 301 ps at SS, and slew, clock skew at port registers and hold in scan test were open. With the clock tree fixes of run `2026-12-23-frozen-full` (no macro on a gated clock, displaced tree buffers moved to their loads), the frozen RTL reached -79.4 ps at global route against -250.2 ps before, but its detailed route had not finished when the session ended, so the frozen RTL has no GDS or sign-off run yet. The new M8 and M9 straps bring the static IR drop to 2.30% against 2.4% on a rebuilt routed database (run `2026-12-23-grid-straps`). The routed repair stage has not yet run to the end. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup missed by 301 ps at SS, and slew, clock skew at port registers and hold in scan test were open. With the clock tree fixes of run `2026-12-23-frozen-full` (no macro on a gated clock, displaced tree buffers moved to their loads), the frozen RTL reached -79.4 ps at global route against -250.2 ps before, and -99.8 ps with the new power grid (run `2026-12-23-frozen-grid`). Neither run's detailed route has finished: the second had 16 violations left after almost four hours, all in one small window of the hub, so the frozen RTL has no GDS or sign-off run yet. The new M8 and M9 straps bring the static IR drop to 2.30% against 2.4% on a rebuilt routed database (run `2026-12-23-grid-straps`). The routed repair stage, run to its end on the first pass's database, lowered TNS and hold but not setup WNS (run `2026-12-23-routed-repair`), so the flow finishes from the routed design unless `FINISH_FROM=eco` is given. `signoff/pending` lists every open item with its figure.
 
 ## RTL freeze
 
@@ -26,7 +26,7 @@ Figures are from the first full pass (RTL before the freeze) unless another run 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -301.4 ps after routing, extracted (-24.9 ps at placement); frozen RTL -79.4 ps at global route, not yet routed | `2026-12-23-full-pass`, `2026-12-23-repair-768`, `2026-12-23-frozen-full` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -301.4 ps after routing, extracted (-24.9 ps at placement); frozen RTL -79.4 ps at global route, -99.8 ps with the new grid, not yet routed | `2026-12-23-full-pass`, `2026-12-23-repair-768`, `2026-12-23-frozen-full`, `2026-12-23-frozen-grid` |
 | hold at FF | no negative slack | -3.3 ps in `func`; -57.1 ps in `shift` and `capture` on `aresetn` | `2026-12-23-full-pass` |
 | retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload` |
 | retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
