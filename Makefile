@@ -205,7 +205,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish views
 	@status=0; \
-	signoff run signoff/nhr.toml --out build/signoff/full || status=1; \
+	signoff run signoff/nhr.toml -j $(THREADS) --record --out build/signoff/full || status=1; \
 	for check in check-floorplan check-layout clock-report scan-def scan-sim xprop-sim; do \
 	  $(MAKE) $$check CLOCK_DB=$(BUILD)/final.odb || status=1; \
 	done; \

@@ -7,7 +7,7 @@ load_stage repair
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 
 # legalize the tree
-set_placement_padding -global -left 1 -right 1
+set_padding
 detailed_placement
 
 # timing on the built tree

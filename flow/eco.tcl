@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-set_placement_padding -global -left 1 -right 1
+set_padding
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -14,7 +14,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # global route; it stops on any overflow left
-set_placement_padding -global -left 1 -right 1
+set_padding
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

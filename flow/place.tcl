@@ -9,7 +9,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
 # detailed placement
-set_placement_padding -global -left 1 -right 1
+set_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

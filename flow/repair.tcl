@@ -26,7 +26,7 @@ report_vt_share
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization -verbose
 
 # legalize
-set_placement_padding -global -left 1 -right 1
+set_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

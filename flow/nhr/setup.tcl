@@ -87,6 +87,10 @@ set scan_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set place_density 0.62
+# The work queue's select tree packs these cells side by side, and the detailed router then left shorts
+# between their input pins unsolved after 40 rounds. Wider gaps give each pin its own access track.
+set dense_masters {OA33x2_ASAP7_75t_* AND4x1_ASAP7_75t_*}
+set dense_pad 2
 set port_buffer BUFx4_ASAP7_75t_L
 
 # timing repair
@@ -117,7 +121,8 @@ set supply_layers {M8 M9}
 # Horizontal routes over the macro bands find M2 and M4 blocked and crowd M6, so the horizontal layers keep
 # nearly all their tracks for the global router.
 set layer_adjustments {M2 0.25 M3 0.2 M4 0.05 M5 0.2 M6 0.0 M7 0.2}
-set route_end_iteration 64
+# Rounds after 30 fixed a marker in 6 minutes each, so the route stops there and the sign-off DRC lists what is left.
+set route_end_iteration 30
 # slew and load margins of the design repair at global route, in percent of the limits
 set route_slew_margin_pct 25
 set route_cap_margin_pct 15
