@@ -135,3 +135,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 16, still routing
      - 29,249 (55%) at global route
+   * - 2026-12-23-dense-padding
+     - GDS with 82 router violations after 30 rounds; sign-off run not recorded
+     - -129.7 at finish (-63.7 at global route)
+     - -75.6 at finish (-9.5 at global route)
+     - 0.0
+     - 0
+     - 82
+     - 29,237 (55%) at global route

@@ -87,8 +87,8 @@ set scan_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set place_density 0.62
-# The work queue's select tree packs these cells side by side, and the detailed router then left shorts
-# between their input pins unsolved after 40 rounds. Wider gaps give each pin its own access track.
+# The work queue's select tree packs these cells side by side, and the detailed router's last shorts sat
+# between their input pins, so they get wider gaps.
 set dense_masters {OA33x2_ASAP7_75t_* AND4x1_ASAP7_75t_*}
 set dense_pad 2
 set port_buffer BUFx4_ASAP7_75t_L

@@ -6,7 +6,7 @@ Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge rout
 
 The picture is drawn from the GDS of run `2026-12-23-full-pass`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup missed by 301 ps at SS, and slew, clock skew at port registers and hold in scan test were open. With the clock tree fixes of run `2026-12-23-frozen-full` (no macro on a gated clock, displaced tree buffers moved to their loads), the frozen RTL reached -79.4 ps at global route against -250.2 ps before, and -99.8 ps with the new power grid (run `2026-12-23-frozen-grid`). Neither run's detailed route has finished: the second had 16 violations left after almost four hours, all in one small window of the hub, so the frozen RTL has no GDS or sign-off run yet. The new M8 and M9 straps bring the static IR drop to 2.30% against 2.4% on a rebuilt routed database (run `2026-12-23-grid-straps`). The routed repair stage, run to its end on the first pass's database, lowered TNS and hold but not setup WNS (run `2026-12-23-routed-repair`), so the flow finishes from the routed design unless `FINISH_FROM=eco` is given. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup missed by 301 ps at SS, and slew, clock skew at port registers and hold in scan test were open. With the clock tree fixes of run `2026-12-23-frozen-full` (no macro on a gated clock, displaced tree buffers moved to their loads), the frozen RTL reached -79.4 ps at global route against -250.2 ps before, and -99.8 ps with the new power grid (run `2026-12-23-frozen-grid`). Neither run's detailed route finished: the second had 16 violations left after almost four hours, all in one small window of the hub. Padding the cells of that window (run `2026-12-23-dense-padding`) reached -63.7 ps at global route and a GDS, but the route stopped at its limit of 30 rounds with 82 violations in the same window, where over 500 wires of the work queue's depth read end, so the frozen RTL has no clean GDS or recorded sign-off run yet. The new M8 and M9 straps bring the static IR drop to 2.30% against 2.4% on a rebuilt routed database (run `2026-12-23-grid-straps`). The routed repair stage, run to its end on the first pass's database, lowered TNS and hold but not setup WNS (run `2026-12-23-routed-repair`), so the flow finishes from the routed design unless `FINISH_FROM=eco` is given. `signoff/pending` lists every open item with its figure.
 
 ## RTL freeze
 
