@@ -128,9 +128,7 @@ proc check_supplies {} {
 
 # every legalization pads cells alike
 proc set_padding {} {
-  global dense_masters dense_pad
   set_placement_padding -global -left 1 -right 1
-  set_placement_padding -masters $dense_masters -left $dense_pad -right $dense_pad
 }
 
 proc save_stage {name} {

@@ -41,6 +41,10 @@ set fast_libs [concat [kit_libs FF] $macro_libs]
 # DFFHQx4 has no scan twin, and the x1p and xp cells are the kit's congestion guard.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# Pin-dense cells have a pin on 70% or more of their tracks. Packed in the work queue's depth read they left
+# the detailed router's last shorts between their input pins, and padding them did not clear those.
+lappend dont_use AO33* OA33* AND4x1_* AND5x1_* OR4x1_* OR5x1_* AO32x1_*
+
 # synthesis
 set synth_period_ps 1176
 set synth_driver BUFx2_ASAP7_75t_L
@@ -87,10 +91,6 @@ set scan_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set place_density 0.62
-# The work queue's select tree packs these cells side by side, and the detailed router's last shorts sat
-# between their input pins, so they get wider gaps.
-set dense_masters {OA33x2_ASAP7_75t_* AND4x1_ASAP7_75t_*}
-set dense_pad 2
 set port_buffer BUFx4_ASAP7_75t_L
 
 # timing repair
