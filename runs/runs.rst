@@ -143,3 +143,19 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 82
      - 29,237 (55%) at global route
+   * - 2026-12-24-pin-dense-cells
+     - GDS and whole sign-off run (SIGNOFF FAIL: slack and electrical open)
+     - -95.0 (-46.2 at global route)
+     - -49.0 (-2.4 at global route)
+     - -7.0
+     - 0
+     - 0 after 10 rounds
+     - 10,934 of cells and 18,115 of macros, 55.5% by ``make check-layout``
+   * - 2026-12-24-routed-repair-clean
+     - routed repair on the clean routed database of ``2026-12-24-pin-dense-cells``, rerouting only the changed nets
+     - -139.8
+     - -34.6
+     - 0.0
+     - 0
+     - 0 after 7 rounds
+     - not measured

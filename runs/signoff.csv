@@ -1,7 +1,7 @@
 name,figure,value
 nhr,bench_bist_end_ns,6826
 nhr,bench_bist_start_ns,798
-nhr,bench_cycles,98962
+nhr,bench_cycles,104508
 nhr,bench_cycles_per_object,1.79
 nhr,bench_mbist_cycles,5152
 nhr,bench_relink_cycles_per_object,25.974
@@ -9,16 +9,17 @@ nhr,bench_single_list_cycles_per_object,1.531
 nhr,bench_walk_swap_latency_cycles,24
 nhr,bench_workload_end_ns,68822
 nhr,bench_workload_start_ns,63944
-nhr,cell_area_um2,10762.6
+nhr,cell_area_um2,10933.5
 nhr,core_area_um2,52838.5
 nhr,die_area_um2,55684.5
-nhr,excepted_endpoints,4688
+nhr,excepted_endpoints,4700
 nhr,exceptions,29
-nhr,hold_slack_ns,-0.057066
+nhr,hold_slack_ns,-0.007004
 nhr,max_delays_ns,3.528
 nhr,multicycles,22
 nhr,period_ns,1.176
-nhr,setup_slack_ns,-0.301408
-nhr,synth_cells,76088
-nhr,timed_endpoints,81916
-nhr,wire_length_um,1.12023e+06
+nhr,power_mw,85.9827
+nhr,setup_slack_ns,-0.095029
+nhr,synth_cells,75825
+nhr,timed_endpoints,81968
+nhr,wire_length_um,1.09139e+06
