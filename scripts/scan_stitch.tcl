@@ -118,7 +118,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }
 
-  set net [$scan_in getNet]
+  # the port reaches the chain through a buffer, as every other input does
+  set buffer [new_cell $port_buffer scan_in_buffer_$chain [pin_centre $scan_in]]
+  [$buffer findITerm A] connect [$scan_in getNet]
+  set net [new_net scan_in_$chain]
+  [$buffer findITerm Y] connect $net
   set previous ""
   foreach member $order {
     lassign $member inst position root
