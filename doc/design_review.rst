@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-4 were found in the implementation and are entered the same way.
+The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-6 were found in the implementation and are entered the same way.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ The plan was reviewed before any design work, against the requirements alone and
      - serious
      - Trie level 0 sits in the hub and takes address[31:24] from the object macro's output in the read cycle. The re-read runs beside the route read, which gives the 12 stages in Plan, Dequeue to swap.
      - Bench check that an uncontended object takes at most 12 cycles from dequeue to swap. Placed timing of the bank-to-level-0 and level-to-level paths.
-     - bench passes (``recursion``, 24 cycles against 25); placed timing met (-24.9 ps, run ``2026-12-23-repair-768``); routed timing open (-301 ps, run ``2026-12-23-full-pass``)
+     - bench passes (``recursion``, 24 cycles against 25); placed timing met (-24.9 ps, run ``2026-12-23-repair-768``); routed timing open (-95.0 ps, run ``2026-12-24-pin-dense-cells``)
    * - DR-2
      - An event that moved recursive route R2 from object O1 to O4 kept O1's adjacency, so the walk found no change and O4 never learned that it carries R2.
      - serious
@@ -84,13 +84,13 @@ The plan was reviewed before any design work, against the requirements alone and
      - serious
      - The TAP controller and instruction register are non-scan flip-flops with ``trst_n`` as an asynchronous reset.
      - Bench case that resets the TAP with ``tck`` stopped and shifts an instruction from the first edge. Four-state simulation after reset.
-     - bench passes (``resets``); four-state simulation passes on the synthesized and the final netlist (run ``2026-12-23-full-pass``)
+     - bench passes (``resets``); four-state simulation passes on the synthesized and the final netlist (run ``2026-12-24-pin-dense-cells``)
    * - DR-13
      - Port budgets applied only at speed, so scan, functional and TAP ports were unconstrained in ``shift`` and the chain ends escaped the hold check at FF.
      - serious
      - Port budgets apply in all four modes, and the scan ports have their own delays (Plan, Timing plan).
      - ``signoff run --early`` and the full run in ``shift``, with no unconstrained endpoint.
-     - early sign-off passes in every mode; in the full run ``constrained`` passes in all four modes, and hold in ``shift`` misses by 57 ps from ``aresetn`` (run ``2026-12-23-full-pass``)
+     - early sign-off passes in every mode; in the full run ``constrained`` passes in all four modes, and hold misses by 7.0 ps in every mode on four event bus inputs (run ``2026-12-24-pin-dense-cells``)
    * - DR-14
      - In a recursion chain deeper than four, the route at depth 3 kept its old adjacency, and software had no way to start the missed walk.
      - serious
@@ -138,22 +138,34 @@ The plan was reviewed before any design work, against the requirements alone and
      - serious
      - The interface specification states that the SRAM contents are unknown after power-up and after BIST, and that software writes every object row before enable. The bench writes every row and holds every reset for its minimum length.
      - Gate-level simulation of every run on the synthesized netlist from three random starts and from all ones.
-     - passes on the synthesized and the final netlist (run ``2026-12-23-full-pass``)
+     - passes on the synthesized and the final netlist (run ``2026-12-24-pin-dense-cells``)
    * - IM-2
      - A leaving capture slot of the updater shifted the younger slots, so the execute decision drove the enable of about 800 flip-flops, 470 ps of negative slack at global route.
      - serious
      - The slots form a ring with a one-hot head, and a capture writes the tail slot with an enable from registers alone.
      - Bench runs on the new RTL, and timing up to global route.
-     - bench passes; -201 ps at global route against -231 ps before (run ``2026-12-23-slot-ring``); routed timing open
+     - bench passes; -201 ps at global route against -231 ps before (run ``2026-12-23-slot-ring``); routed timing open, with the slot ring's one-hot head (about 290 loads a bit) on the worst paths (-95.0 ps, run ``2026-12-24-pin-dense-cells``)
    * - IM-3
      - The interface gave ``scan_out`` as zero, which holds only in the RTL, so the bench failed every run on the final netlist in its first cycle.
      - minor
      - Outside ``shift`` the value of ``scan_out`` is not specified.
      - Gate-level simulation of every run on the final netlist.
-     - passes on the final netlist of run ``2026-12-23-full-pass`` once the bench dropped its check
+     - passes on the final netlist once the bench dropped its check (runs ``2026-12-23-full-pass`` and ``2026-12-24-pin-dense-cells``)
    * - IM-4
      - The interface said both that a withdrawn route's dependents keep their adjacency until software changes the trie, and that a leaf naming a route with its valid bit clear resolves nothing. The RTL and the model follow the first.
      - minor
      - The resolution rule now says that the trie alone decides resolution, whatever the route's valid bit.
      - Bench withdrawal cases in ``resync`` and ``recursion``, checked against the model.
      - bench passes (``resync``, ``recursion``)
+   * - IM-5
+     - The detailed route of the frozen RTL stalled in one window of the hub for more than 30 rounds. The work queue's depth read packed OA33x2 and AND4x1 cells there, and the shorts lay between their input pins, with or without padding.
+     - serious
+     - Cells with a pin on 70% or more of their tracks are kept out of synthesis and repair.
+     - The whole run with the route's marker reports.
+     - route clean after 10 rounds (run ``2026-12-24-pin-dense-cells``)
+   * - IM-6
+     - The chain stitching joined each ``scan_in`` port straight to its first flop after the port buffers were placed, so one scan input met logic unbuffered when the hold repair gave it no buffer.
+     - minor
+     - The stitching puts a port buffer between each ``scan_in`` port and its chain.
+     - The sign-off's port buffer check in the next whole run.
+     - ``scan_in[11]`` unbuffered in run ``2026-12-24-pin-dense-cells``; the fix is not yet in a whole run

@@ -252,11 +252,12 @@ rounds, and the full global route ended with none after ten extra rounds, at 28%
      - vertical
      - 0.20
 
-The frozen RTL's detailed route converges slowly in one window of the hub, at x 230 to 255 um and y 100 to 112 um.
-The work queue's depth read at dequeue ends there: over 500 wires from the depth registers and the in-flight mask
-reach the inputs of its OA33x2 and AND4x1 cells, which the placer keeps together. Both masters are padded by two
-sites on each side at every legalization, where other cells get one, but this did not clear the window (run
-``2026-12-23-dense-padding``). The detailed route stops after 30 rounds, and the sign-off DRC lists what it leaves.
+Cells with a pin on 70% or more of their tracks (AO33*, OA33*, AND4x1, AND5x1, OR4x1, OR5x1 and AO32x1) are kept
+out of synthesis and repair. The work queue's depth read at dequeue packed OA33x2 and AND4x1 cells into one window
+of the hub, where over 500 wires from the depth registers and the in-flight mask end, and the detailed router left
+shorts between their input pins there for more than 30 rounds, with or without padding. Without those cells the
+route is clean after ten rounds (run ``2026-12-24-pin-dense-cells``). The detailed route stops after 30 rounds, and
+the sign-off DRC lists what it leaves.
 
 Routed repair
 -------------

@@ -2,11 +2,11 @@
 
 Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge router ASIC. It holds 768 next-hop objects (`NUM_OBJECTS`), each linked into the dependents list of the route that resolves it. When the FIB update engine reports a route change on the 72-bit event bus, the tracker walks that route's dependents with four lanes, queues each one once in a pending bitmap, looks each one up again in a seven-level IPv4 trie, reads the route, and sends every changed object to the forwarding pipeline on the 48-bit swap bus. Recursive routes are followed to a depth of four. Software loads the tables over AXI4-Lite, and a March C- BIST on all 13 SRAM macros is run from the IEEE 1149.1 TAP or over AXI4-Lite. The block is one flat level, `nhr`, in ASAP7 at 850 MHz.
 
-![layout of the first full pass, drawn from its GDS](runs/2026-12-23-full-pass.png)
+![layout of run 2026-12-24-pin-dense-cells, drawn from its GDS](runs/2026-12-24-pin-dense-cells.png)
 
-The picture is drawn from the GDS of run `2026-12-23-full-pass`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
+The picture is drawn from the GDS of run `2026-12-24-pin-dense-cells`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. The first full pass took the RTL before the freeze to a GDS with no router violation, and its whole sign-off run ended in SIGNOFF FAIL with 20 checks passed, DRC and LVS among them. Routed setup missed by 301 ps at SS, and slew, clock skew at port registers and hold in scan test were open. With the clock tree fixes of run `2026-12-23-frozen-full` (no macro on a gated clock, displaced tree buffers moved to their loads), the frozen RTL reached -79.4 ps at global route against -250.2 ps before, and -99.8 ps with the new power grid (run `2026-12-23-frozen-grid`). Neither run's detailed route finished: the second had 16 violations left after almost four hours, all in one small window of the hub. Padding the cells of that window (run `2026-12-23-dense-padding`) reached -63.7 ps at global route and a GDS, but the route stopped at its limit of 30 rounds with 82 violations in the same window, where over 500 wires of the work queue's depth read end, so the frozen RTL has no clean GDS or recorded sign-off run yet. The new M8 and M9 straps bring the static IR drop to 2.30% against 2.4% on a rebuilt routed database (run `2026-12-23-grid-straps`). The routed repair stage, run to its end on the first pass's database, lowered TNS and hold but not setup WNS (run `2026-12-23-routed-repair`), so the flow finishes from the routed design unless `FINISH_FROM=eco` is given. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The whole run `2026-12-24-pin-dense-cells` took the frozen RTL from a clean build folder to a GDS with no router violation, and its sign-off run passed 24 checks, among them DRC, LVS, routing, equivalence, gate-level simulation, clock-domain crossings, clocks, power and static IR drop. It ended in SIGNOFF FAIL because setup misses by 95.0 ps at SS, hold by 7.0 ps at FF on four event bus inputs, 62 pins exceed the slew limit and one output its load limit. The earlier routes of the frozen RTL had stalled in one window of the hub, where the work queue's depth read packed cells with a pin on nearly every track; with those cells kept out of synthesis and repair, the route was clean after ten rounds. The routed repair stage clears hold but makes setup WNS worse (run `2026-12-24-routed-repair-clean`), so the flow finishes from the routed design unless `FINISH_FROM=eco` is given. `signoff/pending` lists every open item with its figure.
 
 ## RTL freeze
 
@@ -22,28 +22,29 @@ The RTL is frozen at the merge of the updater's ring of capture slots (run `2026
 
 ## Targets and results
 
-Figures are from the first full pass (RTL before the freeze) unless another run is named.
+Figures are from the whole run `2026-12-24-pin-dense-cells` of the frozen RTL (`make signoff THREADS=15`) unless another run is named. Bench figures come from that run's sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -301.4 ps after routing, extracted (-24.9 ps at placement); frozen RTL -79.4 ps at global route, -99.8 ps with the new grid, not yet routed | `2026-12-23-full-pass`, `2026-12-23-repair-768`, `2026-12-23-frozen-full`, `2026-12-23-frozen-grid` |
-| hold at FF | no negative slack | -3.3 ps in `func`; -57.1 ps in `shift` and `capture` on `aresetn` | `2026-12-23-full-pass` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -95.0 ps after routing, extracted, in `func`, `capture` and `mbist` (1,763 endpoints, TNS -49.0 ns); -46.2 ps at global route | `2026-12-24-pin-dense-cells` |
+| hold at FF | no negative slack | -7.0 ps on four event bus inputs in every mode | `2026-12-24-pin-dense-cells` |
 | retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload` |
 | retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
 | relink rate (not held to a limit) | measured | 25.97 cycles a moved object | bench `test=single` |
 | memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | bench `test=bist` |
-| BIST on the final netlist from the TAP | passes on every macro | passes from three random starts and from all ones, in the gate-level runs of the bench on the final netlist | `2026-12-23-full-pass` (gate-level runs after the run) |
+| BIST on the final netlist from the TAP | passes on every macro | the sign-off's gate-level runs of the bench on the final netlist pass, `test=bist` among them | `2026-12-24-pin-dense-cells` |
 | macros | 13 at their sizes | 18,115 um2 by their LEF outlines | floorplan |
-| utilization | 53% | 53.0% after detailed placement, 55.1% after routing with the tree, repair and hold buffers | `2026-12-23-full-pass` (`make check-layout`) |
-| SLVT share | at most 32% of cells | 15.5% of 87,682 cells after routing | `2026-12-23-full-pass` (`make check-layout`) |
-| scan | 16 chains within five flops | 16 chains of 553 to 554, 3 lockup latches; shift simulation passes on every chain | `2026-12-23-full-pass` (`make scan-def scan-sim`) |
-| four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-23-full-pass` (`make xprop-sim`) |
-| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 350.7 ps mean insertion, 142.9 ps skew at SS; crossing registers 8.6 ps apart | `2026-12-23-full-pass` (`make clock-report`) |
-| routing | signals on M1 to M7, no overflow, no violation | no global overflow; 0 router violations; routing, DRC and LVS checks pass | `2026-12-23-full-pass` |
-| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload at 86.8 mW: 6.44% on VDD, 6.13% on VSS with the earlier strap pairs (8.06% at 1.25 times); with the straps over the core 2.30% and 2.18% (2.88% at 1.25 times) on the same database rebuilt | `2026-12-23-full-pass`, `2026-12-23-grid-straps` |
+| utilization | 53% | 53.1% after detailed placement, 55.5% after routing with the tree, repair and hold buffers | `2026-12-24-pin-dense-cells` (`make check-floorplan check-layout`) |
+| SLVT share | at most 32% of cells | 15.0% of 88,723 cells after routing | `2026-12-24-pin-dense-cells` (`make check-layout`) |
+| scan | 16 chains within five flops | 16 chains of 554 to 555, 4 lockup latches; shift simulation passes on every chain | `2026-12-24-pin-dense-cells` (`make scan-def scan-sim`) |
+| four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-24-pin-dense-cells` (`make xprop-sim`) |
+| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 379.3 ps mean insertion, 87.1 ps skew at SS; crossing registers 3.5 ps apart at SS, 13.1 ps at FF; 38.0 ps at the `clk` port registers against 58.8 ps | `2026-12-24-pin-dense-cells` (`make clock-report`, sign-off) |
+| routing | signals on M1 to M7, no overflow, no violation | no global overflow; clean after 10 rounds; routing, antenna, DRC and LVS checks pass | `2026-12-24-pin-dense-cells` |
+| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | 62 pins over 320 ps at SS (worst 415.7 ps), one output at 23.68 fF against 23.04 fF, `scan_in[11]` unbuffered | `2026-12-24-pin-dense-cells` |
+| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 86.0 mW: 2.25% on VDD and 2.04% on VSS, so 2.82% at 1.25 times | `2026-12-24-pin-dense-cells` |
 | coverage | 90% of lines and branches | 98.1% of lines, 95.9% of branches on the frozen RTL | `2026-12-23-slot-ring` |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 on the frozen RTL, with the bench run `test=lanes` | `2026-12-23-lanes-mutant` |
-| sign-off | SIGNOFF PASS in all four modes | SIGNOFF FAIL: gatesim, structure, crossings, power, ir, slack, clocks and electrical fail | `2026-12-23-full-pass` |
+| sign-off | SIGNOFF PASS in all four modes | SIGNOFF FAIL: slack and electrical open, 24 checks pass | `2026-12-24-pin-dense-cells` |
 
 The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them.
 
