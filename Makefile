@@ -108,7 +108,7 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 
 route: $(BUILD)/route.odb
 
-# design, setup and hold repair on the routed database, with the changed nets routed again
+# slew, load and hold repair on the routed database, with the changed nets routed again
 $(BUILD)/eco.key: $(BUILD)/route.odb flow/eco.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(key)
 
@@ -117,8 +117,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key
 
 eco: $(BUILD)/eco.odb
 
-# fill, hand-off views and GDS, from the routed design or, with FINISH_FROM=eco, from the routed repair
-export FINISH_FROM ?= route
+# fill, hand-off views and GDS, from the routed repair or, with FINISH_FROM=route, from the routed design
+export FINISH_FROM ?= eco
 
 $(BUILD)/final.key: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_LIB) $(SDC) scripts/stream_gds.py FORCE
 	$(key)

@@ -168,4 +168,4 @@ The plan was reviewed before any design work, against the requirements alone and
      - minor
      - The stitching puts a port buffer between each ``scan_in`` port and its chain.
      - The sign-off's port buffer check in the next whole run.
-     - ``scan_in[11]`` unbuffered in run ``2026-12-24-pin-dense-cells``; the fix is not yet in a whole run
+     - ``scan_in[11]`` unbuffered in run ``2026-12-24-pin-dense-cells``; every port buffered with the fix (run ``2026-12-24-grt-setup-margin``)

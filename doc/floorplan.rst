@@ -263,13 +263,17 @@ Routed repair
 -------------
 
 The placement and global-route estimates miss the extracted parasitics by tens of picoseconds on long nets, so a
-last repair stage works on the routed design. The routing stage extracts the parasitics after it has saved its
-database, and the repair reads them from that file. Extraction reorders the wires in memory, and a detailed route
-in the same session then read every routed net as a short (over three million markers within its first round). The stage
-repairs slew and load, then setup, then hold with a margin of 10 ps, and legalizes only the cells that were added or
-resized, with every other cell locked. The global router updates the guides of every net whose pins changed, the
-wires of those nets are removed, and the detailed router routes them while it keeps every other net as it was.
-Antenna repair follows as in the routing stage. On the first pass's database it lowered TNS and hold but not setup WNS, because
-the resizer has no parasitics for the nets that it makes, so the finish stage starts from the routed design unless
-``FINISH_FROM=eco`` is given.
+last repair stage works on the routed design, and the finish stage starts from it. The routing stage extracts the
+parasitics after it has saved its database, and the repair reads them from that file. Extraction reorders the wires
+in memory, and a detailed route in the same session then read every routed net as a short (over three million
+markers within its first round). The stage repairs slew and load, then hold with a margin of 10 ps, and legalizes
+only the cells that were added or resized, with every other cell locked. The global router updates the guides of
+every net whose pins changed, the wires of those nets are removed, and the detailed router routes them while it
+keeps every other net as it was. Antenna repair follows as in the routing stage.
+
+The stage does not repair setup. The resizer has no parasitics for the nets that it makes, so its setup repair
+underrated exactly the new wires and made the extracted WNS worse on both routed databases where it was tried
+(runs ``2026-12-23-routed-repair`` and ``2026-12-24-routed-repair-clean``). Without it the stage cleared hold and
+load at a cost of 0.6 ps of setup (run ``2026-12-24-routed-repair-hold``). ``FINISH_FROM=route`` finishes from the
+routed design instead.
 

@@ -35,15 +35,16 @@ foreach net [$block getNets] {
   }
 }
 
-# slew and load, then setup and hold, on extracted parasitics
+# slew and load, then hold, on extracted parasitics
+# Setup is left alone here. The resizer has no parasitics for the nets that it makes, and its setup repair made
+# the extracted WNS worse on both routed databases that it was tried on (runs 2026-12-23-routed-repair and
+# 2026-12-24-routed-repair-clean).
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 repair_design -max_utilization $repair_max_utilization
-repair_timing -setup -max_utilization $repair_max_utilization -repair_tns $setup_endpoint_pct \
-  -max_iterations $setup_iterations -verbose
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
 
 # Only new and resized cells are legalized, because a moved neighbour would lose its routed pins.

@@ -28,12 +28,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 # setup, then hold, on routed parasitics
-# The routed design read 49 ps worse than the global route on the same endpoints (run 2026-12-24-pin-dense-cells),
-# so setup is repaired here with that much in hand.
-set route_setup_margin_ps 50
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization \
-  -repair_tns $setup_endpoint_pct -max_iterations $setup_iterations -verbose
+repair_timing -setup -max_utilization $repair_max_utilization -repair_tns $setup_endpoint_pct \
+  -max_iterations $setup_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization -verbose
 global_route -start_incremental
 detailed_placement

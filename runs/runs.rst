@@ -159,3 +159,19 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 after 7 rounds
      - not measured
+   * - 2026-12-24-routed-repair-hold
+     - routed repair without setup repair on the routed database of ``2026-12-24-pin-dense-cells``, GDS and sign-off run (slack and electrical open)
+     - -95.6
+     - -49.4
+     - +7.6
+     - 0
+     - 0 after 6 rounds
+     - 55.5% by ``make check-layout``
+   * - 2026-12-24-grt-setup-margin
+     - GDS and whole sign-off run with a 50 ps setup margin at global route (SIGNOFF FAIL: clocks, slack and electrical)
+     - -204.2 (-67.8 at global route)
+     - -224.3 (-41.1 at global route)
+     - -26.6
+     - 0
+     - 0 after 10 rounds
+     - not measured

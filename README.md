@@ -6,7 +6,9 @@ Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge rout
 
 The picture is drawn from the GDS of run `2026-12-24-pin-dense-cells`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. The whole run `2026-12-24-pin-dense-cells` took the frozen RTL from a clean build folder to a GDS with no router violation, and its sign-off run passed 24 checks, among them DRC, LVS, routing, equivalence, gate-level simulation, clock-domain crossings, clocks, power and static IR drop. It ended in SIGNOFF FAIL because setup misses by 95.0 ps at SS, hold by 7.0 ps at FF on four event bus inputs, 62 pins exceed the slew limit and one output its load limit. The earlier routes of the frozen RTL had stalled in one window of the hub, where the work queue's depth read packed cells with a pin on nearly every track; with those cells kept out of synthesis and repair, the route was clean after ten rounds. The routed repair stage clears hold but makes setup WNS worse (run `2026-12-24-routed-repair-clean`), so the flow finishes from the routed design unless `FINISH_FROM=eco` is given. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The whole run `2026-12-24-pin-dense-cells` took the frozen RTL from a clean build folder to a GDS with no router violation, and its sign-off run passed 24 checks, among them DRC, LVS, routing, equivalence, gate-level simulation, clock-domain crossings, clocks, power and static IR drop. It ended in SIGNOFF FAIL because setup misses by 95.0 ps at SS, hold by 7.0 ps at FF on four event bus inputs, 62 pins exceed the slew limit, one output exceeds its load limit and one scan input has no port buffer. The earlier routes of the frozen RTL had stalled in one window of the hub, where the work queue's depth read packed cells with a pin on nearly every track; with those cells kept out of synthesis and repair, the route was clean after ten rounds.
+
+The routed repair stage now repairs slew, load and hold only, since its setup repair made WNS worse, and the finish stage starts from it. On the routed database of that run it left setup at -95.6 ps, met hold and load, and left 22 slew misses, all on scan enable pins; the sign-off run of that GDS was open on slack and electrical alone, with 27 checks passed (run `2026-12-24-routed-repair-hold`). The scan inputs now get port buffers at stitching, which passed in run `2026-12-24-grt-setup-margin`; that run's setup margin at global route made setup worse (-204.2 ps) and was taken out. No whole `make signoff` of the committed flow has been run yet. The worst setup paths start at the updater's queue head and slot ring, whose select bits drive 290 to 552 loads. `signoff/pending` lists every open item with its figure.
 
 ## RTL freeze
 
@@ -27,7 +29,7 @@ Figures are from the whole run `2026-12-24-pin-dense-cells` of the frozen RTL (`
 | target | specification | measured | run |
 |---|---|---|---|
 | clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -95.0 ps after routing, extracted, in `func`, `capture` and `mbist` (1,763 endpoints, TNS -49.0 ns); -46.2 ps at global route | `2026-12-24-pin-dense-cells` |
-| hold at FF | no negative slack | -7.0 ps on four event bus inputs in every mode | `2026-12-24-pin-dense-cells` |
+| hold at FF | no negative slack | -7.0 ps on four event bus inputs in every mode; +7.6 ps after the routed repair | `2026-12-24-pin-dense-cells`, `2026-12-24-routed-repair-hold` |
 | retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload` |
 | retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
 | relink rate (not held to a limit) | measured | 25.97 cycles a moved object | bench `test=single` |
@@ -40,11 +42,11 @@ Figures are from the whole run `2026-12-24-pin-dense-cells` of the frozen RTL (`
 | four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-24-pin-dense-cells` (`make xprop-sim`) |
 | clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 379.3 ps mean insertion, 87.1 ps skew at SS; crossing registers 3.5 ps apart at SS, 13.1 ps at FF; 38.0 ps at the `clk` port registers against 58.8 ps | `2026-12-24-pin-dense-cells` (`make clock-report`, sign-off) |
 | routing | signals on M1 to M7, no overflow, no violation | no global overflow; clean after 10 rounds; routing, antenna, DRC and LVS checks pass | `2026-12-24-pin-dense-cells` |
-| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | 62 pins over 320 ps at SS (worst 415.7 ps), one output at 23.68 fF against 23.04 fF, `scan_in[11]` unbuffered | `2026-12-24-pin-dense-cells` |
+| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | 62 pins over 320 ps at SS (worst 415.7 ps), one output at 23.68 fF against 23.04 fF, `scan_in[11]` unbuffered; after the routed repair 22 scan enable pins over (worst 341.4 ps) and the load limit met; port buffers met with the stitching fix | `2026-12-24-pin-dense-cells`, `2026-12-24-routed-repair-hold`, `2026-12-24-grt-setup-margin` |
 | IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 86.0 mW: 2.25% on VDD and 2.04% on VSS, so 2.82% at 1.25 times | `2026-12-24-pin-dense-cells` |
 | coverage | 90% of lines and branches | 98.1% of lines, 95.9% of branches on the frozen RTL | `2026-12-23-slot-ring` |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 on the frozen RTL, with the bench run `test=lanes` | `2026-12-23-lanes-mutant` |
-| sign-off | SIGNOFF PASS in all four modes | SIGNOFF FAIL: slack and electrical open, 24 checks pass | `2026-12-24-pin-dense-cells` |
+| sign-off | SIGNOFF PASS in all four modes | SIGNOFF FAIL: slack and electrical open, 24 checks pass; after the routed repair SIGNOFF OPEN on slack and electrical, 27 checks pass | `2026-12-24-pin-dense-cells`, `2026-12-24-routed-repair-hold` |
 
 The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them.
 
@@ -57,7 +59,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 | `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make place` | synthesis, floorplan, placement and timing repair |
 | `make signoff` | the whole flow to GDS and the hand-off views from a clean checkout, then the full sign-off run and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation) |
-| `make eco`, `make signoff FINISH_FROM=eco` | the routed repair stage (extracted slew, setup and hold repair with only the changed nets routed again), and a whole run that finishes from it |
+| `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (slew, load and hold repair on extracted parasitics, with only the changed nets routed again), from which the finish stage starts; and a whole run that finishes from the routed design instead |
 | `make views` | the hand-off views in `build/nhr/views/`: GDS, LEF abstract, netlist, SPEF, Liberty for SS and FF (one session a corner) and the SDC of each mode |
 
 `build/` holds every database and report and is not committed. Each stage keeps a key of its inputs' hashes and reruns only when their content changes.
