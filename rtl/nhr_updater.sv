@@ -93,6 +93,12 @@ module nhr_updater #(
     localparam int DEPTH = 16;
     localparam int SLOTS = 3;
 
+    // Each read of a queue entry or slot word selects over hundreds of bits, so the select registers are kept
+    // in copies, each driving one group of bits. A single head register drove 552 loads through eight buffers in series.
+    localparam int HEAD_COPIES = 8;
+    localparam int ISSUE_COPIES = 3;
+    localparam int WORD_COPIES = 8;
+
     localparam logic [1:0] OP_RESULT = 2'd0;
     localparam logic [1:0] OP_EVENT = 2'd1;
     localparam logic [1:0] OP_WINDOW = 2'd2;
@@ -147,6 +153,8 @@ module nhr_updater #(
     logic [DEPTH-1:0][9:0]  queue_target;
     logic [3:0]             head;
     logic [3:0]             issue_ptr;
+    logic [HEAD_COPIES-1:0][3:0]  head_copy;
+    logic [ISSUE_COPIES-1:0][3:0] issue_copy;
     logic [3:0]             tail;
     logic [4:0]             count;
     logic [4:0]             issued;
@@ -257,11 +265,15 @@ module nhr_updater #(
         if (!rst_n) begin
             tail <= '0;
             head <= '0;
+            head_copy <= '0;
             count <= '0;
             reserved <= '0;
         end else begin
             tail <= tail + {3'd0, result_push} + {3'd0, other_push};
             head <= head + {3'd0, retire};
+            for (int c = 0; c < HEAD_COPIES; c++) begin
+                head_copy[c] <= head_copy[c] + {3'd0, retire};
+            end
             count <= count + {4'd0, result_push} + {4'd0, other_push} - {4'd0, retire};
             reserved <= reserved + {4'd0, issue} - {4'd0, result_valid};
         end
@@ -282,7 +294,13 @@ module nhr_updater #(
     logic [9:0]  event_object;
 
     assign head_type = queue_type[head];
-    assign head_payload = queue_payload[head];
+
+    always_comb begin
+        for (int b = 0; b < 72; b++) begin
+            head_payload[b] = queue_payload[head_copy[b / 9]][b];
+        end
+    end
+
     assign head_object = head_payload[9:0];
     assign head_route = head_payload[18:10];
     assign head_resolved = head_payload[19];
@@ -356,11 +374,20 @@ module nhr_updater #(
     logic        issue_walks;
     logic        issue_soft;
 
+    // copy 0 reads fields 12:0, copy 1 fields 48:13, copy 2 the rest
+    logic [71:0] issue_payload;
+
+    always_comb begin
+        for (int b = 0; b < 72; b++) begin
+            issue_payload[b] = queue_payload[issue_copy[b < 13 ? 0 : b < 49 ? 1 : 2]][b];
+        end
+    end
+
     assign issue_type = queue_type[issue_ptr];
-    assign issue_fields = queue_payload[issue_ptr][19:0];
-    assign issue_named = queue_payload[issue_ptr][60:51];
-    assign issue_refused = queue_payload[issue_ptr][71];
-    assign issue_carried = queue_payload[issue_ptr][52:43];
+    assign issue_fields = issue_payload[19:0];
+    assign issue_named = issue_payload[60:51];
+    assign issue_refused = issue_payload[71];
+    assign issue_carried = issue_payload[52:43];
 
     always_comb begin
         issue_object = '0;
@@ -479,6 +506,7 @@ module nhr_updater #(
     logic [SLOTS-1:0][127:0] slot_obj_word;
     logic [SLOTS-1:0][127:0] slot_route_word;
     logic [SLOTS-1:0]        slot_head;
+    logic [WORD_COPIES-1:0][SLOTS-1:0] slot_head_copy;
     logic [SLOTS-1:0]        slot_tail;
 
     // executing slot
@@ -518,8 +546,10 @@ module nhr_updater #(
             exec_route_read |= slot_head[s] & slot_route_read[s];
             exec_walks |= slot_head[s] & slot_walks[s];
             exec_soft |= slot_head[s] & slot_soft[s];
-            exec_obj_word |= {128{slot_head[s]}} & slot_obj_word[s];
-            exec_route_word |= {128{slot_head[s]}} & slot_route_word[s];
+            for (int b = 0; b < 128; b++) begin
+                exec_obj_word[b] |= slot_head_copy[b / 16][s] & slot_obj_word[s][b];
+                exec_route_word[b] |= slot_head_copy[b / 16][s] & slot_route_word[s][b];
+            end
         end
     end
 
@@ -928,15 +958,20 @@ module nhr_updater #(
         if (!rst_n) begin
             slot_valid <= '0;
             slot_head <= SLOTS'(1);
+            slot_head_copy <= {WORD_COPIES{SLOTS'(1)}};
             slot_tail <= SLOTS'(1);
         end else if (flush) begin
             slot_valid <= '0;
             slot_head <= SLOTS'(1);
+            slot_head_copy <= {WORD_COPIES{SLOTS'(1)}};
             slot_tail <= SLOTS'(1);
         end else begin
             slot_valid <= (slot_valid & ~({SLOTS{exec_done}} & slot_head)) | ({SLOTS{slot_fill}} & slot_tail);
             if (exec_done) begin
                 slot_head <= {slot_head[SLOTS-2:0], slot_head[SLOTS-1]};
+                for (int c = 0; c < WORD_COPIES; c++) begin
+                    slot_head_copy[c] <= {slot_head_copy[c][SLOTS-2:0], slot_head_copy[c][SLOTS-1]};
+                end
             end
             if (slot_fill) begin
                 slot_tail <= {slot_tail[SLOTS-2:0], slot_tail[SLOTS-1]};
@@ -973,13 +1008,18 @@ module nhr_updater #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             issue_ptr <= '0;
+            issue_copy <= '0;
             issued <= '0;
         end else if (flush) begin
             issue_ptr <= head + 4'd1;
+            issue_copy <= {ISSUE_COPIES{head + 4'd1}};
             issued <= 5'd1;
         end else begin
             if (issue_go && !seq_active) begin
                 issue_ptr <= issue_ptr + 4'd1;
+                for (int c = 0; c < ISSUE_COPIES; c++) begin
+                    issue_copy[c] <= issue_copy[c] + 4'd1;
+                end
             end
             issued <= issued + {4'd0, issue_go && !seq_active} - {4'd0, retire};
         end
