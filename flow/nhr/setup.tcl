@@ -110,6 +110,10 @@ set clock_wire_layer M5
 set clock_buffer_offset_um 10.0
 # the aclk tree is delayed at its root until its crossing registers are clocked within this of clk's
 set crossing_balance_ps 10.0
+# delay of one tree buffer driving another beside it, the step of the subtree balance
+set subtree_balance_ps 20.0
+# branch points balanced, counted from the root at 0
+set subtree_balance_depth 1
 set crossing_paths 2000
 # the crossing registers of clk and aclk are held within this of each other at every corner
 set crossing_skew_limit_ps 30.0
