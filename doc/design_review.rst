@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-6 were found in the implementation and are entered the same way.
+The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-8 were found in the implementation and are entered the same way.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +169,15 @@ The plan was reviewed before any design work, against the requirements alone and
      - The stitching puts a port buffer between each ``scan_in`` port and its chain.
      - The sign-off's port buffer check in the next whole run.
      - ``scan_in[11]`` unbuffered in run ``2026-12-24-pin-dense-cells``; every port buffered with the fix (run ``2026-12-24-grt-setup-margin``)
+   * - IM-7
+     - The routed design missed setup by 95 ps, and the worst paths began at the updater's queue head, issue pointer and slot ring head. One bit of ``head`` drove 552 loads, and the synthesis buffers on such a net reached the last load through seven or eight buffers in series (346 to 456 ps).
+     - serious
+     - ``head``, ``issue_ptr`` and the slot ring's head are kept in register copies (eight, three and eight), each selecting one group of payload or word bits.
+     - Bench, coverage and mutants on the changed RTL, and the placement repair and routed timing of the next whole run.
+     - bench, coverage and mutants pass; repair at placement met against -16.7 ps (run ``2026-12-24-select-copies``); routed -95.2 ps in run ``2026-12-24-copies-balance``, whose worst path runs from the original ``slot_head`` through the slot control fields to object bank 3
+   * - IM-8
+     - One half of the ``clk`` register tree reached its registers 16 ps later than the other after the tree was built and about 40 ps later after routing, so most failing setup paths ran from late registers to early ones.
+     - serious
+     - The tree stage balances the subtrees below the root and the next branch points to within half a buffer delay.
+     - Tree stage timing with and without the balance on the same placement, then global route and routed timing.
+     - tree stage -45.5 ps against -63.8 ps, global route -12.0 ps against -83.0 ps; after routing the halves are 21 ps apart again (run ``2026-12-24-copies-balance``)

@@ -193,6 +193,11 @@ to 16 leaf buffers over 100 to 150 um of wire, and on routed parasitics the far 
 that centre, from the leaves up to the root, so the long wire lands on the parent's net, where it has a single
 load.
 
+The tree builder then leaves the two halves of the ``clk`` register tree 15 to 25 ps apart in mean latency,
+while the subtrees within each half agree to a few ps. At the root and at the two branch points below it, a
+subtree whose registers are clocked earlier than its sibling's by more than half a buffer delay (10 ps) gets
+tree buffers at its root, one for each 20 ps. Deeper branch points are left as built.
+
 ``clk`` and ``aclk`` are timed together, so the mean clock latency at the registers on paths between them must
 match. The ``aclk`` tree has three levels against seven for ``clk``, so buffers are added at the ``aclk`` root
 until the two means at SS lie within 10 ps. After the tree the SDC is read again, so the port budgets count from

@@ -175,3 +175,19 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 after 10 rounds
      - not measured
+   * - 2026-12-24-select-copies
+     - tree stage trials
+     - -45.5 before the tree's repair
+     - -14.1
+     - -38.0
+     - not run
+     - not run
+     - 28,806 after repair
+   * - 2026-12-24-copies-balance
+     - sign-off, SIGNOFF OPEN
+     - -92.4
+     - -43.1
+     - -3.9
+     - 0
+     - 0
+     - 29,414 at global route

@@ -6,6 +6,8 @@ Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge rout
 
 The picture is drawn from the GDS of run `2026-12-24-pin-dense-cells`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
+The latest whole run, `2026-12-24-copies-balance`, adds register copies of the updater's queue and slot ring select registers and a balance of the top two levels of the `clk` tree. It met setup at placement and read -12.0 ps at global route, but -92.4 ps after routing and the routed repair (1,768 endpoints, TNS -43.1 ns), with hold -3.9 ps at FF, 109 scan enable pins over the slew limit and SIGNOFF OPEN with 25 checks passed. The figures in the table below are still those of run `2026-12-24-pin-dense-cells`.
+
 The design is **not signed off**. The whole run `2026-12-24-pin-dense-cells` took the frozen RTL from a clean build folder to a GDS with no router violation, and its sign-off run passed 24 checks, among them DRC, LVS, routing, equivalence, gate-level simulation, clock-domain crossings, clocks, power and static IR drop. It ended in SIGNOFF FAIL because setup misses by 95.0 ps at SS, hold by 7.0 ps at FF on four event bus inputs, 62 pins exceed the slew limit, one output exceeds its load limit and one scan input has no port buffer. The earlier routes of the frozen RTL had stalled in one window of the hub, where the work queue's depth read packed cells with a pin on nearly every track; with those cells kept out of synthesis and repair, the route was clean after ten rounds.
 
 The routed repair stage now repairs slew, load and hold only, since its setup repair made WNS worse, and the finish stage starts from it. On the routed database of that run it left setup at -95.6 ps, met hold and load, and left 22 slew misses, all on scan enable pins; the sign-off run of that GDS was open on slack and electrical alone, with 27 checks passed (run `2026-12-24-routed-repair-hold`). The scan inputs now get port buffers at stitching, which passed in run `2026-12-24-grt-setup-margin`; that run's setup margin at global route made setup worse (-204.2 ps) and was taken out. No whole `make signoff` of the committed flow has been run yet. The worst setup paths start at the updater's queue head and slot ring, whose select bits drive 290 to 552 loads. `signoff/pending` lists every open item with its figure.
