@@ -121,7 +121,7 @@ A software trie command is accepted when no other is pending. In the next free c
 Updater
 -------
 
-The updater queue holds 16 entries in arrival order. A result at cycle 10 enters first, in its reserved entry. An event and a window command for the object or route table use unreserved entries only, and each needs two free entries so that a resolver issue in the same cycle still has one. A window command is taken before an event in the same cycle. An event whose parity, kind, length or recursive value field is wrong, or whose recursive next-hop object is at or above ``NUM_OBJECTS``, enters the queue as refused and is counted when it executes.
+The updater queue holds 16 entries in arrival order. A result at cycle 10 enters first, in its reserved entry. An event and a window command for the object or route table use unreserved entries only, and each needs two free entries so that a resolver issue in the same cycle still has one. A window command is taken before an event in the same cycle. An event whose parity, kind, length or recursive value field is wrong, or whose recursive next-hop object is at or above ``NUM_OBJECTS``, enters the queue as refused and is counted when it executes. The head entry is also held in a register of its own. It is loaded in each cycle with the entry that will be at the head in the next cycle, from the write of that cycle where there is one, so execution starts from a register and no operation takes an extra cycle.
 
 The entries execute in order through a pipeline. The issue stage reads the tables that the entry needs, the read data is registered at the bank outputs one cycle later into one of three capture slots, and the oldest slot executes. The slots form a ring with a one-hot head, so the slot that leaves is freed by moving the head and no word is copied between slots. In the rest of this chapter slot 0 means the executing slot. Slot 0 writes at most one object word and one route word and may push a swap and a walk. A new entry issues only if a slot is certain to be free when its data arrives, and only if no entry in flight will write an object or route that it reads. An issue also waits while slot 0 writes the bank it would read, or while a fresh result may write it in cycle 10. The issue stage asks for its banks before the hazard compare has settled, which keeps the compare off the path into the resolver's dequeue. A read that the compare then cancels costs one bank cycle. No read is asked while slot 0 waits for walk queue room, so a cancelled read cannot be repeated while the walker needs the bank.
 

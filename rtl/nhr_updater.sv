@@ -210,14 +210,20 @@ module nhr_updater #(
         end
     end
 
+    logic [71:0] result_payload;
+    logic [3:0]  other_entry;
+
+    assign result_payload = {19'd0, result_carried, result_word[60:41], result_forced, result_depth, result_resolved, result_route, result_object};
+    assign other_entry = result_push ? tail + 4'd1 : tail;
+
     always_ff @(posedge clk) begin
         if (result_push) begin
             queue_type[tail] <= OP_RESULT;
-            queue_payload[tail] <= {19'd0, result_carried, result_word[60:41], result_forced, result_depth, result_resolved, result_route, result_object};
+            queue_payload[tail] <= result_payload;
         end
         if (other_push) begin
-            queue_type[result_push ? tail + 4'd1 : tail] <= other_type;
-            queue_payload[result_push ? tail + 4'd1 : tail] <= other_payload;
+            queue_type[other_entry] <= other_type;
+            queue_payload[other_entry] <= other_payload;
         end
     end
 
@@ -293,13 +299,34 @@ module nhr_updater #(
     logic [8:0]  event_route;
     logic [9:0]  event_object;
 
-    assign head_type = queue_type[head];
+    // head entry register
+    // Execution starts from a register rather than a 16-way selection over the payload, which ended most
+    // failing paths (run 2026-12-24-routed-balance). The register is loaded with the entry that is at the head
+    // in the next cycle, written or not in this one, so it always equals the queue's head entry.
+    logic [1:0][73:0] head_candidate;
+    logic [73:0]      head_entry;
 
     always_comb begin
-        for (int b = 0; b < 72; b++) begin
-            head_payload[b] = queue_payload[head_copy[b / 9]][b];
+        for (int n = 0; n < 2; n++) begin
+            for (int b = 0; b < 72; b++) begin
+                head_candidate[n][b] = queue_payload[(rst_n ? head_copy[b / 9] : 4'd0) + 4'(n)][b];
+            end
+            head_candidate[n][73:72] = queue_type[(rst_n ? head : 4'd0) + 4'(n)];
+            if (result_push && tail == (rst_n ? head : 4'd0) + 4'(n)) begin
+                head_candidate[n] = {OP_RESULT, result_payload};
+            end
+            if (other_push && other_entry == (rst_n ? head : 4'd0) + 4'(n)) begin
+                head_candidate[n] = {other_type, other_payload};
+            end
         end
     end
+
+    always_ff @(posedge clk) begin
+        head_entry <= rst_n && retire ? head_candidate[1] : head_candidate[0];
+    end
+
+    assign head_type = head_entry[73:72];
+    assign head_payload = head_entry[71:0];
 
     assign head_object = head_payload[9:0];
     assign head_route = head_payload[18:10];
