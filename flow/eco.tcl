@@ -18,7 +18,7 @@ foreach corner {slow fast} {
 read_constraints_on_tree
 report_stage eco_initial
 
-# cells and nets before the repair
+# cells and nets before each round of changes
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
 }
@@ -27,16 +27,124 @@ proc cell_state {inst} {
   return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
+proc take_snapshot {} {
+  global cells_before nets_before
+  set block [ord::get_db_block]
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
   }
 }
+
+# Only new, moved and resized cells are legalized, because a moved neighbour would lose its routed pins. Nets
+# whose pins changed, moved or were resized get new guides and wires, and the router keeps every other wire.
+proc route_changes {round} {
+  global cells_before nets_before reports route_end_iteration
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_padding
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set changed [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} break
+      set inst [$iterm getInst]
+      set changed [expr {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]}]
+    }
+    if {$changed} {
+      lappend changed_nets $net
+    }
+  }
+  puts "eco: round $round, [llength $changed_nets] nets changed"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc_$round.rpt \
+    -drc_report_iter_step 5 -verbose 1]
+  detailed_route {*}$route_args
+  for {set pass 0} {$pass < 3 && [check_antennas -report_file $reports/eco_antennas_$round.rpt]} {incr pass} {
+    repair_antennas -iterations 1
+    detailed_route {*}$route_args
+  }
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+}
+
+proc extract_routed {} {
+  global rcx_rules build
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.spef
+  }
+}
+
+# slew on the extracted wires
+# repair_design estimates each net's wire from its pins, so a routed detour passes it. In run
+# 2026-12-24-routed-balance a NAND2x1 drove 27 fF of detour at 480 ps at sign-off, with the same capacitance in
+# the flow's own extraction. A net that is still over a slew limit gets a strong buffer at its driver.
+proc buffer_slow_nets {round} {
+  global clock_buffer
+  set slew_buffer BUFx6f_ASAP7_75t_L
+  sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+  set slow_nets {}
+  foreach line [split $slew_report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      error "eco: unparsed slew report line '$line'"
+    }
+    set found [get_pins -quiet $pin]
+    if {![llength $found]} {
+      puts "eco: slew at port $pin is left to its port buffer"
+      continue
+    }
+    set net [get_nets -of_objects $found]
+    dict set slow_nets [get_full_name $net] $net
+  }
+  set count 0
+  dict for {name net} $slow_nets {
+    set driver NULL
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $clock_buffer} continue
+    lassign [pin_location $driver] x y
+    insert_buffer -net $net -buffer_cell $slew_buffer -buffer_name eco_slew_${round}_$count \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  puts "eco: round $round, [dict size $slow_nets] nets over a slew limit, $count buffered at the driver"
+}
+
+take_snapshot
 
 # guides of the changed nets
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -63,60 +171,107 @@ constrain_reset_hold
 # 2026-12-24-routed-repair-clean).
 repair_design -max_utilization $repair_max_utilization
 
+buffer_slow_nets first
+
+# clock pin slew
+# Sign-off holds clock pin slew to 60 ps at the typical corner, which the flow does not load. At SS the same pins
+# read 1.2 times their typical slew (76.1 against 63.5 ps in run 2026-12-24-routed-balance), so a leaf whose
+# registers read more than 66 ps here is split. The registers on the side of the buffer that has fewer of them,
+# by x, move to a second buffer on the same input net, placed at their centre, and the first buffer moves to the
+# centre of the rest. Left where the tree put it, the first buffer drove its other side through 72 um of wire.
+set leaf_slew_limit_ps 66.0
+set clock_master [[ord::get_db] findMaster $clock_buffer]
+set split_leaves 0
+set worst_leaf 0.0
+set leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getInst] getMaster] eq $clock_master} {
+      set leaf 0
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $clock_master || !$leaf || [llength $sinks] < 2} continue
+  incr leaves
+  set worst 0.0
+  foreach iterm $sinks {
+    set pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+  }
+  set worst_leaf [expr {max($worst_leaf, $worst)}]
+  if {$worst <= $leaf_slew_limit_ps} continue
+  lassign [pin_location $driver] driver_x
+  set sides {west {} east {}}
+  foreach iterm $sinks {
+    dict lappend sides [expr {[lindex [pin_location $iterm] 0] < $driver_x ? "west" : "east"}] $iterm
+  }
+  set moved [expr {[llength [dict get $sides west]] <= [llength [dict get $sides east]] ? [dict get $sides west] : [dict get $sides east]}]
+  if {![llength $moved]} continue
+  set centre_x 0
+  set centre_y 0
+  foreach iterm $moved {
+    lassign [pin_location $iterm] x y
+    incr centre_x $x
+    incr centre_y $y
+  }
+  set name [$net getName]_far
+  set buffer [odb::dbInst_create $block $clock_master $name]
+  $buffer setLocation [expr {$centre_x / [llength $moved]}] [expr {$centre_y / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  set kept_x 0
+  set kept_y 0
+  set kept {}
+  foreach iterm $sinks {
+    if {$iterm ni $moved} {
+      lappend kept $iterm
+    }
+  }
+  foreach iterm $kept {
+    lassign [pin_location $iterm] x y
+    incr kept_x $x
+    incr kept_y $y
+  }
+  [$driver getInst] setLocation [expr {$kept_x / [llength $kept]}] [expr {$kept_y / [llength $kept]}]
+  [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+  set far_net [odb::dbNet_create $block $name]
+  $far_net setSigType CLOCK
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  puts [format "eco: leaf %s at %.1f ps, %d of %d registers moved to %s" [$net getName] $worst [llength $moved] \
+    [llength $sinks] $name]
+  incr split_leaves
+}
+puts [format "eco: %d clock leaves, worst register clock slew %.1f ps, %d split" $leaves $worst_leaf $split_leaves]
+if {!$leaves} {
+  error "eco: no clock leaf found"
+}
+
 # hold at the fast corner
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
 
-# Only new and resized cells are legalized, because a moved neighbour would lose its routed pins.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] end] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-set_padding
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+route_changes first
 
-# guides and new wires only for nets whose pins changed, moved or were resized
-set changed_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set changed [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed} break
-    set inst [$iterm getInst]
-    set changed [expr {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]}]
-  }
-  if {$changed} {
-    lappend changed_nets $net
-  }
-}
-puts "eco: [llength $changed_nets] nets changed"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# the router keeps every net that still has its wire
-foreach net $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 \
-  -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas -report_file $reports/eco_antennas.rpt]} {incr round} {
-  repair_antennas -iterations 1
-  detailed_route {*}$route_args
-}
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
+# second round on the extracted wires
+# The nets that the first round made had no extracted wire while it repaired them. In a trial on the route of
+# run 2026-12-24-routed-balance, a split clock leaf then missed hold by 28 ps once routed, so slew and hold
+# are repaired again on the extraction, and this round's cells are routed the same way.
+define_process_corner -ext_model_index 0 rcx
+extract_routed
+take_snapshot
+global_route -start_incremental
+buffer_slow_nets second
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
+route_changes second
 
 # setup by threshold voltage alone
 # Every LVT or RVT logic cell on a failing path becomes SLVT, in rounds until no cell is left to swap. The kit's
@@ -153,10 +308,5 @@ global_connect
 check_supplies
 save_stage eco
 
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
-}
+extract_routed
 report_stage eco

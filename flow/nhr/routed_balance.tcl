@@ -1,3 +1,43 @@
+# Padding a subtree delays the launch of every path that leaves it. In run 2026-12-24-routed-balance the east
+# half was padded by 48 ps to match the mean of the west half, and the worst path ran from east to west. Each
+# count up to the balanced one is therefore scored by the worst setup slack that it leaves on the paths within
+# 100 ps of failing, and the best is taken, the larger on a tie.
+proc padding_for_setup {child count buffer_delay} {
+  set inside {}
+  foreach pin [subtree_pins $child] {
+    dict set inside [file dirname $pin] 1
+  }
+  set moves {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 100] {
+    set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+    set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
+    set late [expr {[llength $launch] && [dict exists $inside [get_full_name $launch]]}]
+    set early [expr {[llength $capture] && [dict exists $inside [get_full_name $capture]]}]
+    lappend moves [list [get_property $path slack] [expr {$early - $late}]]
+  }
+  set best 0
+  set best_slack ""
+  for {set candidate 0} {$candidate <= $count} {incr candidate} {
+    set worst ""
+    foreach move $moves {
+      lassign $move slack sign
+      set shifted [expr {$slack + $sign * $candidate * $buffer_delay}]
+      if {$worst eq "" || $shifted < $worst} {
+        set worst $shifted
+      }
+    }
+    if {$worst eq ""} {
+      set worst 0.0
+    }
+    puts [format "clock: %s padded by %d buffers leaves %.1f ps" [$child getName] $candidate $worst]
+    if {$best_slack eq "" || $worst >= $best_slack} {
+      set best $candidate
+      set best_slack $worst
+    }
+  }
+  return $best
+}
+
 # On the routed design the nets of a new buffer carry no extracted wire, and in a trial the aclk latency measured
 # after each root buffer fell by up to 17 ps instead of rising. Both balances are therefore planned from one
 # measurement, at the root's branch point only, with a fixed delay for each added buffer.
@@ -21,6 +61,8 @@ proc balance_routed_tree {buffer_delay} {
   foreach child $children child_mean $means {
     if {$child_mean eq ""} continue
     set count [expr {int(round(($latest - $child_mean) / $buffer_delay))}]
+    if {$count < 1} continue
+    set count [padding_for_setup $child $count $buffer_delay]
     if {$count < 1} continue
     dict set padding $child $count
     foreach pin [subtree_pins $child] {
