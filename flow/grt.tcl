@@ -38,6 +38,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 
+# setup again on the route that the repairs left
+# Hold repair and the route of the repaired cells moved setup from -10.5 to -84.7 ps (run
+# 2026-12-24-head-entry), so setup and hold are repaired once more on the new estimate and routed again.
+estimate_parasitics -global_routing
+repair_timing -setup -max_utilization $repair_max_utilization -repair_tns $setup_endpoint_pct \
+  -max_iterations $setup_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_second.rpt
+
 # antennas
 if {[check_antennas -report_file $reports/grt_antennas.rpt]} {
   repair_antennas -iterations 5 -ratio_margin 30

@@ -97,7 +97,7 @@ module nhr_updater #(
     // in copies, each driving one group of bits. A single head register drove 552 loads through eight buffers in series.
     localparam int HEAD_COPIES = 8;
     localparam int ISSUE_COPIES = 3;
-    localparam int WORD_COPIES = 8;
+    localparam int WORD_COPIES = 16;
 
     localparam logic [1:0] OP_RESULT = 2'd0;
     localparam logic [1:0] OP_EVENT = 2'd1;
@@ -574,8 +574,8 @@ module nhr_updater #(
             exec_walks |= slot_head[s] & slot_walks[s];
             exec_soft |= slot_head[s] & slot_soft[s];
             for (int b = 0; b < 128; b++) begin
-                exec_obj_word[b] |= slot_head_copy[b / 16][s] & slot_obj_word[s][b];
-                exec_route_word[b] |= slot_head_copy[b / 16][s] & slot_route_word[s][b];
+                exec_obj_word[b] |= slot_head_copy[b / (128 / WORD_COPIES)][s] & slot_obj_word[s][b];
+                exec_route_word[b] |= slot_head_copy[b / (128 / WORD_COPIES)][s] & slot_route_word[s][b];
             end
         end
     end
