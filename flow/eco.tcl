@@ -222,7 +222,7 @@ foreach net [$block getNets] {
     incr centre_y $y
   }
   set name [$net getName]_far
-  set buffer [odb::dbInst_create $block $clock_master $name]
+  set buffer [odb::dbInst_create $block $clock_master [[$driver getInst] getName]_far]
   $buffer setLocation [expr {$centre_x / [llength $moved]}] [expr {$centre_y / [llength $moved]}]
   $buffer setPlacementStatus PLACED
   set kept_x 0
@@ -247,8 +247,8 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $far_net
   }
-  puts [format "eco: leaf %s at %.1f ps, %d of %d registers moved to %s" [$net getName] $worst [llength $moved] \
-    [llength $sinks] $name]
+  puts [format "eco: leaf %s at %.1f ps, %d of %d registers moved to %s on %s" [$net getName] $worst \
+    [llength $moved] [llength $sinks] [$buffer getName] $name]
   incr split_leaves
 }
 puts [format "eco: %d clock leaves, worst register clock slew %.1f ps, %d split" $leaves $worst_leaf $split_leaves]
