@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-10 were found in the implementation and are entered the same way.
+The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-15 were found in the implementation and are entered the same way.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +193,33 @@ The plan was reviewed before any design work, against the requirements alone and
      - One BUFx4 drives each run of 16 neighbours along a chain, placed at the run's centre when the chains are stitched.
      - Slew in the next whole run's sign-off, and the scan shift simulation.
      - no scan enable pin over the limit, shift simulation passes (run ``2026-12-24-routed-balance``)
+   * - IM-11
+     - Every failing endpoint group at sign-off began at the queue head's select registers, because execution started with a 16-way selection over the 72-bit payload (-134.7 ps, run ``2026-12-24-routed-balance``).
+     - serious
+     - The head entry is held in a register that is loaded with the entry at the head in the next cycle, from that cycle's write where there is one. No operation takes an extra cycle.
+     - Bench figures against the previous RTL, and timing of the next whole run.
+     - bench figures equal to the cycle; setup repair at global route ends at -10.5 ps against -46.8 ps, and none of the 40 worst endpoint groups on the route starts at the head (run ``2026-12-24-head-entry``)
+   * - IM-12
+     - With the head entry registered, the slot ring's one-hot head became the worst launch. Each of its eight copies drove about 30 loads through three buffers in series (-140.2 ps on the route of run ``2026-12-24-head-entry``).
+     - serious
+     - The slot head is kept in 16 copies, each selecting eight bits of the slot words.
+     - Bench, and global-route and routed timing of the next run.
+     - bench passes; setup and hold met at global route, -72.4 ps on the route (run ``2026-12-24-slot-copies``)
+   * - IM-13
+     - Legalizing and routing the cells of the repair at global route took setup from -10.5 to -84.7 ps (run ``2026-12-24-head-entry``).
+     - serious
+     - Setup and hold are repaired a second time at global route on the estimate that this leaves, and its cells are routed the same way.
+     - Global-route timing of the next run.
+     - setup and hold met at global route (run ``2026-12-24-slot-copies``)
+   * - IM-14
+     - The resizer estimates a net's wire from its pins, so routed detours kept 12 data pins over the 320 ps slew limit after the routed repair (worst 480.7 ps on a NAND2x1 driving 27 fF, run ``2026-12-24-routed-balance``).
+     - moderate
+     - The routed repair buffers at its driver every net that is over a slew limit on the extracted wires, and checks again after its own extraction.
+     - Slew at sign-off.
+     - no pin over the limit at any corner (run ``2026-12-24-head-entry``)
+   * - IM-15
+     - One leaf of the ``aclk`` tree drove registers 72 um to either side of its buffer, and their clock pins read 63.5 ps at TT against 60 (run ``2026-12-24-routed-balance``).
+     - moderate
+     - The routed repair splits every leaf whose registers read over 66 ps at SS between its buffer and a second one on the same input net, each at the centre of its registers, and repairs hold again once the split is extracted.
+     - Clock pin slew at sign-off.
+     - see the run table

@@ -178,6 +178,11 @@ zero from the mean clock arrival, so hold repair covers those paths in every sta
 Design repair at global route keeps a margin of 25% on slew and 15% on load, because detailed routing adds wire
 to the global router's estimate.
 
+At global route, setup and hold are repaired, the repaired cells are legalized and their nets routed again, and
+then setup and hold are repaired once more on the new estimate. Legalizing and routing the first round's cells
+took setup from -10.5 to -84.7 ps (run ``2026-12-24-head-entry``). The second round starts from that state and
+ended at 0.5 ps with 118 endpoints to repair (run ``2026-12-24-slot-copies``).
+
 Clock tree
 ----------
 
@@ -294,6 +299,26 @@ than the east half, and ``aclk`` reached the crossing registers 35 ps before ``c
 and pads the earlier half below the root and the earlier tree at the crossing, one BUFx12 for each 25 ps, which is
 what one such buffer added at SS in the tree stage. The new buffers' nets carry no extracted wire until the
 stage's own extraction, so nothing is measured again in between.
+
+Padding a half delays every path that leaves it. Padded by its mean, the east half delayed the launch of the worst
+path by 48 ps (run ``2026-12-24-routed-balance``). Each count of buffers up to the balanced one is therefore scored
+by the worst setup slack that it would leave on the paths within 100 ps of failing, and the best count is taken,
+the larger one on a tie.
+
+The resizer estimates each net's wire from its pins, so a routed detour passes its slew repair. A NAND2x1 drove
+27 fF of detour at 480 ps in that run, with the same capacitance in the flow's extraction and in sign-off's.
+After the resizer's design repair, each net that is still over a slew limit on the extracted wires gets a BUFx6f
+at its driver.
+
+Sign-off limits clock pin slew to 60 ps at the typical corner, which the flow does not load. At SS the same pins
+read 1.2 times their typical slew (76.1 against 63.5 ps in run ``2026-12-24-routed-balance``), so a leaf of any
+tree whose registers read over 66 ps at SS is split. The registers on the side of the buffer that has fewer of
+them move to a second BUFx12 on the same input net at their centre, and the first buffer moves to the centre of
+the rest. The one leaf over the limit in that run drove registers 72 um to either side.
+
+The nets that this round makes carry no extracted wire while it repairs hold. In a trial, a split leaf then
+missed hold by 28 ps once routed. So the stage extracts the routed round, repairs slew and hold again on the
+extraction, and routes that second round's cells the same way.
 
 After the detailed route, every LVT or RVT logic cell on a failing path is swapped to its SLVT twin, in up to
 four rounds. The kit's three threshold voltages share each cell's layout apart from the implant layers, so the

@@ -207,3 +207,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 after 13 rounds
      - 55.7% by ``make check-layout``
+   * - 2026-12-24-head-entry
+     - sign-off, SIGNOFF FAIL (a netlist name clash from the leaf split; open slack)
+     - -126.0 (-84.7 at global route)
+     - -33.1
+     - met
+     - 0
+     - 0 after 19 rounds; 1 routing marker after the routed repair
+     - 56.3% by ``make check-layout``

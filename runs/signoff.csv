@@ -9,17 +9,16 @@ nhr,bench_single_list_cycles_per_object,1.531
 nhr,bench_walk_swap_latency_cycles,24
 nhr,bench_workload_end_ns,68822
 nhr,bench_workload_start_ns,63944
-nhr,cell_area_um2,11064.3
+nhr,cell_area_um2,11356.3
 nhr,core_area_um2,52838.5
 nhr,die_area_um2,55684.5
-nhr,excepted_endpoints,4836
+nhr,excepted_endpoints,4984
 nhr,exceptions,29
-nhr,hold_slack_ns,0.009748
+nhr,hold_slack_ns,0.001512
 nhr,max_delays_ns,3.528
 nhr,multicycles,22
 nhr,period_ns,1.176
-nhr,power_mw,87.2022
-nhr,setup_slack_ns,-0.134739
-nhr,synth_cells,76135
-nhr,timed_endpoints,82512
-nhr,wire_length_um,1.08715e+06
+nhr,setup_slack_ns,-0.126037
+nhr,synth_cells,78889
+nhr,timed_endpoints,83104
+nhr,wire_length_um,1.13366e+06
