@@ -222,4 +222,4 @@ The plan was reviewed before any design work, against the requirements alone and
      - moderate
      - The routed repair splits every leaf whose registers read over 66 ps at SS between its buffer and a second one on the same input net, each at the centre of its registers, and repairs hold again once the split is extracted.
      - Clock pin slew at sign-off.
-     - see the run table
+     - 50.6 ps at worst at TT, two leaves split (run ``2026-12-24-head-entry``)
