@@ -105,8 +105,18 @@ The electrical and clocks checks failed only because their pending rows no longe
 route, which was left with two violations. IR drop and power were not measured in this run, since both read the
 netlist.
 
-Own scripts, all passed::
+The floorplan, layout, clock and scan-chain scripts passed. The scan shift simulation and the four-state
+simulation of the final netlist failed, because Verilator and Icarus refuse the same name clash. The four-state
+simulation of the synthesized netlist passed::
 
    place: utilization 53.7%, SLVT 12.7% of 80353 cells, chains of 563 to 564 flops
    repair: utilization 55.0%, SLVT 12.3% of 86729 cells, chains of 563 to 564 flops
    final: utilization 56.3%, SLVT 14.0% of 92205 cells, chains of 563 to 564 flops
+   clk                    slow        8910     381.4     417.7     455.1      73.8
+   clock crossing slow: aclk minus clk 1.5 ps
+   clock crossing fast: aclk minus clk 4.1 ps
+   scan chains: 16 chains of 563 to 564 flops, 4 lockup latches
+   verilator failed, see .../scan_sim/build.log
+   SCAN FAIL
+   XPROP PASS
+   XPROP FAIL
