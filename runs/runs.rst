@@ -215,3 +215,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 after 19 rounds; 1 routing marker after the routed repair
      - 56.3% by ``make check-layout``
+   * - 2026-12-24-slot-copies
+     - routed repair and GDS; sign-off running when recorded
+     - -41.0 (met at global route)
+     - -1.0
+     - met
+     - 0
+     - 0 after 10 rounds; 0 after the routed repair
+     - not measured yet

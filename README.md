@@ -2,27 +2,17 @@
 
 Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge router ASIC. It holds 768 next-hop objects (`NUM_OBJECTS`), each linked into the dependents list of the route that resolves it. When the FIB update engine reports a route change on the 72-bit event bus, the tracker walks that route's dependents with four lanes, queues each one once in a pending bitmap, looks each one up again in a seven-level IPv4 trie, reads the route, and sends every changed object to the forwarding pipeline on the 48-bit swap bus. Recursive routes are followed to a depth of four. Software loads the tables over AXI4-Lite, and a March C- BIST on all 13 SRAM macros is run from the IEEE 1149.1 TAP or over AXI4-Lite. The block is one flat level, `nhr`, in ASAP7 at 850 MHz.
 
-![layout of run 2026-12-24-routed-balance, drawn from its GDS](runs/2026-12-24-routed-balance.png)
+![layout of run 2026-12-24-slot-copies, drawn from its GDS](runs/2026-12-24-slot-copies.png)
 
-The picture is drawn from the GDS of run `2026-12-24-routed-balance`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
+The picture is drawn from the GDS of run `2026-12-24-slot-copies`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. The latest whole run, `2026-12-24-routed-balance`, took the frozen RTL from an empty build folder to a GDS with no router violation, and its sign-off run passed 25 checks, among them DRC, LVS, routing, equivalence, gate-level simulation, clock-domain crossings, power and static IR drop. It ended in SIGNOFF OPEN on three checks. Setup misses by 134.7 ps at SS (1,114 endpoints, TNS -79.8 ns), 12 data pins exceed the slew limit at SS and one at TT, and 9 clock pins exceed the 60 ps clock slew limit at TT (worst 63.5 ps). Hold is met at FF in every mode, the scan enable pins meet the slew limit, and `aclk` reaches the crossing registers within 6.2 ps of `clk`.
+The design is **not signed off**. Setup at SS is the one check that the last complete sign-off run missed.
 
-That run brought three changes that worked. Every stage now reads the SDC after its parasitics, so the port budgets count from the same reference registers as sign-off's, and the hold misses on the event bus inputs that the flow had not seen were repaired. The scan enable reaches the flops through one buffer for each run of 16 chain neighbours, which removed all 97 scan enable slew misses. The routed repair balances the clock tree once more on extracted wires, which closed the crossing. Setup, however, was already 90 ps worse than in the previous run at global route, for a reason not yet found, and the routed balance, which pads the earlier half of the `clk` tree by its mean, delayed the launch of the worst path by 48 ps.
+Run `2026-12-24-head-entry` took the RTL with the queue head entry in a register to a GDS, and its sign-off run ended in SIGNOFF FAIL. Setup misses by 126.0 ps at SS (894 endpoints, TNS -33.1 ns). Hold is met at FF in every mode, no pin exceeds a slew or load limit at any corner, and the worst clock pin slew at TT is 50.6 ps against 60. The failures other than setup come from one fault of the routed repair, since fixed: a split clock leaf's new buffer and its net had the same name, so every check that reads the netlist stopped, and the two new nets read as having no parasitics. One M3 spacing marker was left by the repair's second detailed route.
 
-The same routed repair (balance, slew and hold repair, then a swap of the failing paths' logic cells to SLVT after the detailed route) reached -60.4 ps with hold met on the route of run `2026-12-24-copies-balance` (run `2026-12-24-routed-eco-trials`). That database predates the scan enable runs, so it still fails the slew limit on 142 scan enable pins, and it cannot be rebuilt from one commit. `signoff/pending` lists every open item with its figure.
+Run `2026-12-24-slot-copies` keeps the slot ring's head in 16 copies and repairs setup and hold a second time at global route. It is the first run to meet setup and hold at global route, and its routed repair ended at -41.0 ps (TNS -1.0 ns) with hold met, by the flow's own extraction. Its sign-off run had not finished when this was written.
 
-## RTL freeze
-
-The RTL is frozen at the merge of the updater's ring of capture slots (run `2026-12-23-slot-ring`). From here on, an RTL change needs a reason from a report, a review finding or a failing test, and coverage is part of the test command.
-
-| figure | frozen RTL | run |
-|---|---|---|
-| cells after synthesis | 75,336 | `2026-12-23-slot-ring` |
-| standard-cell area after synthesis | 8,374 um2 (26,489 um2 with the macros) | `2026-12-23-slot-ring` |
-| standard-cell area after detailed placement, with scan flops and taps | 9,874 um2 (27,989 um2 with the macros, 53.0% of the core) | `2026-12-23-slot-ring` |
-| core outline at 53% and 2:1 | 325.08 x 162.54 um, 52,838.5 um2 | `2026-12-23-outline-768` |
-| die outline | 333.72 x 166.86 um, 55,684.5 um2 | `2026-12-23-outline-768` |
+`signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -61,7 +51,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 | `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make place` | synthesis, floorplan, placement and timing repair |
 | `make signoff` | the whole flow to GDS and the hand-off views from a clean checkout, then the full sign-off run and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation) |
-| `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (clock tree balance, slew, load and hold repair on extracted parasitics with only the changed nets routed again, then a threshold voltage swap on failing paths), from which the finish stage starts; and a whole run that finishes from the routed design instead |
+| `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (clock tree balance scored on the nearly failing paths, slew, load and hold repair on extracted parasitics, buffers at the drivers of nets still over the slew limit, split clock leaves, a second slew and hold round on the first round's extraction, each round routing only the changed nets, then a threshold voltage swap on failing paths), from which the finish stage starts; and a whole run that finishes from the routed design instead |
 | `make views` | the hand-off views in `build/nhr/views/`: GDS, LEF abstract, netlist, SPEF, Liberty for SS and FF (one session a corner) and the SDC of each mode |
 
 `build/` holds every database and report and is not committed. Each stage keeps a key of its inputs' hashes and reruns only when their content changes.
