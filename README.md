@@ -16,28 +16,28 @@ Run `2026-12-24-slot-copies` keeps the slot ring's head in 16 copies and repairs
 
 ## Targets and results
 
-Figures are from the whole run `2026-12-24-routed-balance` of the frozen RTL (`make signoff THREADS=10`) unless another run is named. Bench figures come from that run's sign-off.
+Each row names the run that gave its figure. Bench figures come from the sign-off of run `2026-12-24-slot-copies`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -134.7 ps after the routed repair, extracted, in `func`, `capture` and `mbist` (1,114 endpoints, TNS -79.8 ns); -102.5 ps at global route; -60.4 ps with hold met from the same routed repair on the route of an earlier run | `2026-12-24-routed-balance`, `2026-12-24-routed-eco-trials` |
-| hold at FF | no negative slack | met in every mode | `2026-12-24-routed-balance` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -41.0 ps after the routed repair, extracted, in `func`, `capture` and `mbist` (147 endpoints, TNS -1.0 ns); met at global route | `2026-12-24-slot-copies` |
+| hold at FF | no negative slack | met in every mode | `2026-12-24-slot-copies` |
 | retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload` |
 | retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
 | relink rate (not held to a limit) | measured | 25.97 cycles a moved object | bench `test=single` |
 | memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | bench `test=bist` |
-| BIST on the final netlist from the TAP | passes on every macro | the sign-off's gate-level runs of the bench on the final netlist pass, `test=bist` among them | `2026-12-24-routed-balance` |
+| BIST on the final netlist from the TAP | passes on every macro | the sign-off's gate-level runs of the bench on the final netlist pass, `test=bist` among them | `2026-12-24-slot-copies` |
 | macros | 13 at their sizes | 18,115 um2 by their LEF outlines | floorplan |
 | utilization | 53% | 53.1% after detailed placement, 55.7% after routing with the tree, repair and hold buffers | `2026-12-24-routed-balance` (`make check-floorplan check-layout`) |
-| SLVT share | at most 32% of cells | 15.9% of 90,144 cells after the routed repair | `2026-12-24-routed-balance` (`make check-layout`) |
+| SLVT share | at most 32% of cells | 14.1% of 93,037 cells after the routed repair | `2026-12-24-slot-copies` (flow report) |
 | scan | 16 chains within five flops | 16 chains of 558 to 559, 4 lockup latches; shift simulation passes on every chain | `2026-12-24-routed-balance` (`make scan-def scan-sim`) |
 | four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-24-routed-balance` (`make xprop-sim`) |
 | clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 439.7 ps mean insertion, 89.8 ps skew at SS (266.5 and 75.9 ps at FF); crossing registers 5.5 ps apart at SS, 6.2 ps at FF; clock pin slew 63.5 ps at TT on 9 pins against 60 | `2026-12-24-routed-balance` (`make clock-report`, sign-off) |
 | routing | signals on M1 to M7, no overflow, no violation | no global overflow; clean after 13 rounds; routing, DRC and LVS checks pass | `2026-12-24-routed-balance` |
-| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | 12 data pins over 320 ps at SS (worst 480.7 ps), 1 at TT (326.8 ps), no scan enable pin; load and port buffers met | `2026-12-24-routed-balance` |
+| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | no pin over a limit at any corner | `2026-12-24-slot-copies` |
 | IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 87.2 mW: 2.37% on VDD and 2.03% on VSS, so 2.96% at 1.25 times | `2026-12-24-routed-balance` |
 | coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches | `2026-12-24-routed-balance` |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-24-routed-balance` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-24-slot-copies` |
 | sign-off | SIGNOFF PASS in all four modes | SIGNOFF OPEN: slack, clocks and electrical open, 25 checks pass | `2026-12-24-routed-balance` |
 
 The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them.
