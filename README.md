@@ -6,11 +6,11 @@ Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge rout
 
 The picture is drawn from the GDS of run `2026-12-24-slot-copies`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. Setup at SS is the one check that the last complete sign-off run missed.
+The design is **not signed off**. Setup at SS misses by 41.0 ps in the latest run, `2026-12-24-slot-copies`.
 
 Run `2026-12-24-head-entry` took the RTL with the queue head entry in a register to a GDS, and its sign-off run ended in SIGNOFF FAIL. Setup misses by 126.0 ps at SS (894 endpoints, TNS -33.1 ns). Hold is met at FF in every mode, no pin exceeds a slew or load limit at any corner, and the worst clock pin slew at TT is 50.6 ps against 60. The failures other than setup come from one fault of the routed repair, since fixed: a split clock leaf's new buffer and its net had the same name, so every check that reads the netlist stopped, and the two new nets read as having no parasitics. One M3 spacing marker was left by the repair's second detailed route.
 
-Run `2026-12-24-slot-copies` keeps the slot ring's head in 16 copies and repairs setup and hold a second time at global route. It is the first run to meet setup and hold at global route, and its routed repair ended at -41.0 ps (TNS -1.0 ns) with hold met, by the flow's own extraction. Its sign-off run had not finished when this was written.
+Run `2026-12-24-slot-copies` keeps the slot ring's head in 16 copies and repairs setup and hold a second time at global route. It is the first run to meet setup and hold at global route, and its routed repair ended at -41.0 ps (TNS -1.0 ns) with hold met, by the flow's own extraction. Sign-off reads the same -41.0 ps (147 endpoints, TNS -1.0 ns) in `func`, `capture` and `mbist`, from `u_updater.slot_head[2]` to `u_axi.walk_cmd_valid`. Hold, slew, load, parasitics, power, DRC, LVS, equivalence, gate-level simulation and the crossings pass. The IR drop, clock, constraint and routing checks had not finished when this was written.
 
 `signoff/pending` lists every open item with its figure.
 
