@@ -59,4 +59,37 @@ buffered 35 nets over the slew limit in the first round and 1 in the second, spl
 92.5 ps at SS), inserted 26 and then 16 hold buffers, and the second round's detailed route ended clean. The
 threshold voltage swap changed 932 cells in four rounds.
 
-The sign-off run had not finished when this record was first written.
+Sign-off, as far as it had run when this record was written (IR drop, clocks, constraints and routing were still
+running)::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  crossings    13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        81 of 84 items passed
+           fail setup/func/SS: -0.041019 ns (at least 0), u_updater.slot_head[2]_reg/QN to
+           u_axi.walk_cmd_valid_reg/D; 147 of 20690 endpoints miss, by 0.997 ns in all
+   PASS  power        5 of 5 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run ``2026-12-24-head-entry``
+     - this run
+   * - setup at SS, every timed mode
+     - -126.0 ps, 894 endpoints, TNS -33.13 ns
+     - -41.0 ps, 147 endpoints, TNS -1.00 ns
+   * - hold at FF
+     - met
+     - met
+   * - slew and load
+     - none over
+     - none over
+   * - netlist reads and parasitics
+     - failed on the split leaf's name clash
+     - pass

@@ -216,7 +216,7 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0 after 19 rounds; 1 routing marker after the routed repair
      - 56.3% by ``make check-layout``
    * - 2026-12-24-slot-copies
-     - routed repair and GDS; sign-off running when recorded
+     - sign-off, setup open (IR drop, clocks, constraints and routing still running when recorded)
      - -41.0 (met at global route)
      - -1.0
      - met
