@@ -105,6 +105,40 @@ proc extract_routed {} {
   }
 }
 
+# setup by threshold voltage alone
+# Every LVT or RVT logic cell on a failing path becomes SLVT, in rounds until no cell is left to swap. The kit's
+# threshold voltages share each cell's layout apart from the implant layers, so the routed wires stay as they
+# are. Swapped before the detailed route, the cells made its first round end with 10,741 violations against
+# 1,481. On the routed database of run 2026-12-24-copies-balance, after the routed balance, the swap took setup
+# from -71.2 to -60.4 ps (TNS -31.9 to -12.4 ns) with hold unchanged. Tree buffers keep their threshold voltage.
+proc swap_failing_to_slvt {} {
+  global clock_buffer
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  for {set round 0} {$round < 4} {incr round} {
+    set twins {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+        if {[[$inst getMaster] getName] eq $clock_buffer} continue
+        if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+          dict set twins [$inst getName] [$db findMaster ${stem}SL]
+        }
+      }
+    }
+    set swapped 0
+    dict for {name twin} $twins {
+      if {$twin ne "NULL"} {
+        [$block findInst $name] swapMaster $twin
+        incr swapped
+      }
+    }
+    puts "eco: round $round swapped $swapped cells to SLVT"
+    if {!$swapped} break
+  }
+}
+
 # slew on the extracted wires
 # repair_design estimates each net's wire from its pins, so a routed detour passes it. In run
 # 2026-12-24-routed-balance a NAND2x1 drove 27 fF of detour at 480 ps at sign-off, with the same capacitance in
@@ -144,6 +178,9 @@ proc buffer_slow_nets {round} {
   puts "eco: round $round, [dict size $slow_nets] nets over a slew limit, $count buffered at the driver"
 }
 
+# The swap comes first, so that the useful skew below is planned on the paths that the swap cannot mend. A
+# swapped cell keeps its footprint, so it is in the snapshot and its nets are not routed again.
+swap_failing_to_slvt
 take_snapshot
 
 # guides of the changed nets
@@ -256,6 +293,92 @@ if {!$leaves} {
   error "eco: no clock leaf found"
 }
 
+# useful skew at failing capture registers
+# In run 2026-12-24-slot-copies every path that still failed after the swap began at the updater's slot ring
+# head, and the registers that they reached had 200 ps or more to spare on their own output paths. Such a
+# register's clock is delayed by tree buffers between its leaf and its clock pin, as many as its own output paths
+# and its hold at the fast corner allow. On that route a tree buffer delayed its registers by 16 to 31 ps at SS
+# and by 0.52 to 0.66 of that at FF, so the fast corner is taken to see 0.7 of the slow corner's delay. Registers
+# on port paths keep their clock, because their arrival sets the port budgets. Crossing registers may move, since
+# the paths between clk and aclk are timed like any other, and the crossing balance is judged on the mean of
+# every crossing register.
+set skew_margin_ps 10.0
+set skew_hold_ratio 0.7
+set test_ports [get_ports {clk aclk tck scan_en scan_mode}]
+set failing {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+  lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set skew_groups {}
+set kept_clock 0
+foreach {endpoint slack} $failing {
+  set data_pin [get_pins -quiet $endpoint]
+  if {![llength $data_pin]} {
+    incr kept_clock
+    continue
+  }
+  set register [get_cells -of_objects $data_pin]
+  set clock_pin {}
+  set output_pin {}
+  set input_pins {}
+  foreach pin [get_pins -of_objects $register] {
+    switch [get_property $pin lib_pin_name] {
+      CLK { set clock_pin $pin }
+      Q - QN { set output_pin $pin }
+      default { lappend input_pins $pin }
+    }
+  }
+  if {![llength $clock_pin] || ![llength $output_pin]} {
+    incr kept_clock
+    continue
+  }
+  set on_port 0
+  foreach point [concat [get_fanin -to $data_pin -startpoints_only -flat] [get_fanout -from $output_pin -endpoints_only -flat]] {
+    set port [get_ports -quiet [get_full_name $point]]
+    if {[llength $port] && $port ni $test_ports} {
+      set on_port 1
+    }
+  }
+  if {$on_port} {
+    incr kept_clock
+    continue
+  }
+  set output_slack [get_property $output_pin slack_max]
+  # the scan input's hold in shift counts as much as the data input's
+  set hold_slack [tcl::mathfunc::min {*}[lmap pin $input_pins { get_property $pin slack_min }]]
+  set count [expr {int(ceil((-$slack + $skew_margin_ps) / $routed_buffer_delay_ps))}]
+  while {$count > 0 && ($count * $routed_buffer_delay_ps > $output_slack - $skew_margin_ps ||
+      $count * $routed_buffer_delay_ps * $skew_hold_ratio > $hold_slack - $eco_hold_margin_ps)} {
+    incr count -1
+  }
+  if {$count < 1} {
+    incr kept_clock
+    continue
+  }
+  dict lappend skew_groups [list [get_full_name [get_nets -of_objects $clock_pin]] $count] $clock_pin
+}
+set skew_buffers 0
+dict for {group pins} $skew_groups {
+  lassign $group leaf count
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [pin_location [sta::sta_to_db_pin $pin]] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+  for {set index 0} {$index < $count} {incr index} {
+    # insert_buffer appends a number to both names, so the net is found from the buffer that it returns
+    set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location $location -buffer_name clk_skew_$skew_buffers -net_name clk_skew_net_$skew_buffers]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    incr skew_buffers
+  }
+}
+puts "eco: [expr {[llength $failing] / 2}] failing endpoints, [dict size $skew_groups] register groups delayed by\
+  $skew_buffers buffers, $kept_clock endpoints kept on their clock"
+
 # hold at the fast corner
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
 
@@ -273,35 +396,8 @@ buffer_slow_nets second
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
 route_changes second
 
-# setup by threshold voltage alone
-# Every LVT or RVT logic cell on a failing path becomes SLVT, in rounds until no cell is left to swap. The kit's
-# threshold voltages share each cell's layout apart from the implant layers, so the routed wires stay as they
-# are. Swapped before the detailed route, the cells made its first round end with 10,741 violations against
-# 1,481. On the routed database of run 2026-12-24-copies-balance, after the routed balance, the swap took setup
-# from -71.2 to -60.4 ps (TNS -31.9 to -12.4 ns) with hold unchanged. Tree buffers keep their threshold voltage.
-set db [ord::get_db]
-for {set round 0} {$round < 4} {incr round} {
-  set twins {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path points] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
-      if {[[$inst getMaster] getName] eq $clock_buffer} continue
-      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
-        dict set twins [$inst getName] [$db findMaster ${stem}SL]
-      }
-    }
-  }
-  set swapped 0
-  dict for {name twin} $twins {
-    if {$twin ne "NULL"} {
-      [$block findInst $name] swapMaster $twin
-      incr swapped
-    }
-  }
-  puts "eco: round $round swapped $swapped cells to SLVT"
-  if {!$swapped} break
-}
+# setup that the rounds left
+swap_failing_to_slvt
 report_vt_share
 
 global_connect
