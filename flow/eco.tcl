@@ -297,8 +297,9 @@ if {!$leaves} {
 # In run 2026-12-24-slot-copies every path that still failed after the swap began at the updater's slot ring
 # head, and the registers that they reached had 200 ps or more to spare on their own output paths. Such a
 # register's clock is delayed by tree buffers between its leaf and its clock pin, as many as its own output paths
-# and its hold at the fast corner allow. On that route a tree buffer delayed its registers by 16 to 31 ps at SS
-# and by 0.52 to 0.66 of that at FF, so the fast corner is taken to see 0.7 of the slow corner's delay. Registers
+# and its hold at the fast corner allow. On that route, against another register of the same leaf, 9 of 14 such
+# buffers delayed their registers by 16 to 31 ps at SS and by 0.52 to 0.66 of that at FF, and the others differed
+# by their wires, so the fast corner is taken to see 0.7 of the slow corner's delay. Registers
 # on port paths keep their clock, because their arrival sets the port budgets. Crossing registers may move, since
 # the paths between clk and aclk are timed like any other, and the crossing balance is judged on the mean of
 # every crossing register.
