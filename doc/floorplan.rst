@@ -287,7 +287,7 @@ only the cells that were added or resized, with every other cell locked. The glo
 every net whose pins changed, the wires of those nets are removed, and the detailed router routes them while it
 keeps every other net as it was. Antenna repair follows as in the routing stage.
 
-The stage does not repair setup. The resizer has no parasitics for the nets that it makes, so its setup repair
+The stage does not use the resizer's setup repair. The resizer has no parasitics for the nets that it makes, so its setup repair
 underrated exactly the new wires and made the extracted WNS worse on both routed databases where it was tried
 (runs ``2026-12-23-routed-repair`` and ``2026-12-24-routed-repair-clean``). Without it the stage cleared hold and
 load at a cost of 0.6 ps of setup (run ``2026-12-24-routed-repair-hold``). ``FINISH_FROM=route`` finishes from the
@@ -320,8 +320,18 @@ The nets that this round makes carry no extracted wire while it repairs hold. In
 missed hold by 28 ps once routed. So the stage extracts the routed round, repairs slew and hold again on the
 extraction, and routes that second round's cells the same way.
 
-After the detailed route, every LVT or RVT logic cell on a failing path is swapped to its SLVT twin, in up to
-four rounds. The kit's three threshold voltages share each cell's layout apart from the implant layers, so the
-swap touches no wire. Made before the detailed route, it left the router's first round with 10,741 violations
-against 1,481. On the route of run ``2026-12-24-copies-balance`` the swap took setup from -71.2 to -60.4 ps (TNS
--31.9 to -12.4 ns) with hold unchanged (run ``2026-12-24-routed-eco-trials``).
+The stage first swaps every LVT or RVT logic cell on a failing path to its SLVT twin, in up to four rounds, and
+repeats the swap on the final extraction. The kit's three threshold voltages share each cell's
+layout apart from the implant layers, so the swap touches no wire. Made before the detailed route, it left the
+router's first round with 10,741 violations against 1,481. On the route of run ``2026-12-24-copies-balance`` the
+swap took setup from -71.2 to -60.4 ps (TNS -31.9 to -12.4 ns) with hold unchanged (run
+``2026-12-24-routed-eco-trials``).
+
+The paths that the swap leaves are mended by useful skew, planned on the swapped design together with the first
+round. In run ``2026-12-24-slot-copies`` every path that still failed began at the updater's slot ring head, and
+most of the registers that they reached had 200 ps or more of setup slack on their own output paths. The clock of each
+failing capture register is delayed by BUFx12 buffers between its leaf and its clock pin, one for each 25 ps that
+it needs with a margin of 10 ps, and only as many as its output paths and its hold at FF allow, with FF taken to
+see 0.7 of the delay at SS. Registers on port paths keep their clock, since their latency sets the port budgets.
+The first round's hold repair and the second round's extraction then check the moved registers like any other.
+

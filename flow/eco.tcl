@@ -295,7 +295,7 @@ if {!$leaves} {
 
 # useful skew at failing capture registers
 # In run 2026-12-24-slot-copies every path that still failed after the swap began at the updater's slot ring
-# head, and the registers that they reached had 200 ps or more to spare on their own output paths. Such a
+# head, and most of the registers that they reached had 200 ps or more to spare on their own output paths. Such a
 # register's clock is delayed by tree buffers between its leaf and its clock pin, as many as its own output paths
 # and its hold at the fast corner allow. On that route, against another register of the same leaf, 9 of 14 such
 # buffers delayed their registers by 16 to 31 ps at SS and by 0.52 to 0.66 of that at FF, and the others differed
