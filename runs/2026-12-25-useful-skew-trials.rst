@@ -1,16 +1,17 @@
-Useful skew and sizing on the route of run 2026-12-24-slot-copies, trials
-========================================================================
+Useful skew and sizing in the routed repair, trials
+===================================================
 
 Every path that failed after the routed repair of run ``2026-12-24-slot-copies`` (-41.0 ps, 147 endpoints, TNS
 -1.0 ns) began at the slot ring head, ``u_updater.slot_head`` or one of its copies. A probe on that run's repaired
 database listed, for each failing capture register, the worst setup slack on its own output pin and the worst
-hold slack on its inputs at FF. The 104 swap queue entries that failed had 733 to 837 ps to spare on their
+hold slack on its data input. The 104 swap queue entries that failed had 733 to 837 ps to spare on their
 outputs and 35 to 50 ps of hold, and ``u_axi.walk_cmd_valid`` had 566 ps and 43.5 ps. Only a few updater
 registers (``seq_mask[5]``, ``issue_copy[4]``) failed on both sides. The launch side gave little room, since the slot
 head registers had 19 to 87 ps of setup slack on their own inputs, most of them under 50 ps.
 
-The trials ran on a copy of that run's routed database with ``flow/eco.tcl`` as changed here, at 6 threads, and a
-second script at 4 threads on the result. Neither is part of the flow as committed in this form.
+Trials 1 and 2 ran on a copy of that run's routed database, trial 1 with ``flow/eco.tcl`` as changed here at 6
+threads and trial 2 as a separate script at 4 threads on its result. Trial 2's and trial 3's scripts are not part
+of the flow.
 
 Trial 1, useful skew with the crossing registers excluded
 ---------------------------------------------------------
@@ -63,5 +64,26 @@ about 10 ps is real, but the resizer cannot see it, so sizing was not added to t
      - -0.08
      - 5
      - met
+   * - routed repair of run ``2026-12-25-whole-run``
+     - -45.1
+     - -0.18
+     - not counted
+     - met
+   * - trial 3, a further round on it
+     - -23.1
+     - -0.21
+     - 41
+     - met
 
-Not checked: neither trial went through the finish stage or sign-off, and the clock report was not run on them.
+Trial 3, a further round on the routed repair of run 2026-12-25-whole-run
+--------------------------------------------------------------------------
+
+A probe script took the repaired database of the whole run that followed (-45.1 ps, TNS -175.3 ps, hold met,
+led by ``u_updater.head_entry[44]``, whose D input was driven by a NOR2x2 placed 95 um away, at 196 ps of slew) through
+one more round: useful skew as in the flow (10 buffers for 28 failing endpoints), the same sizing as in trial 2
+(54 cells resized, 14 pin swaps), hold repair, the route of the 157 changed nets, extraction and the swap. It
+ended at -23.1 ps with TNS -210.3 ps over 41 endpoints, hold met, led by ``u_axi.walk_cmd_valid`` (-23.1 ps) and
+``u_updater.issue_copy[7]`` (-14.6 ps). ``head_entry[44]`` went from -45.1 to -12.4 ps. The resizer again read
+the design as met before the route.
+
+Not checked: no trial went through the finish stage or sign-off, and the clock report was not run on them.

@@ -224,7 +224,7 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0 after 10 rounds; 0 after the routed repair
      - not measured yet
    * - 2026-12-25-useful-skew-trials
-     - routed repair trials on the route of ``2026-12-24-slot-copies``, no sign-off
+     - routed repair trials on the routes of ``2026-12-24-slot-copies`` and ``2026-12-25-whole-run``, no sign-off
      - -41.5; -31.7 with sizing
      - -0.17; -0.08 with sizing
      - met
