@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-15 were found in the implementation and are entered the same way.
+The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-16 were found in the implementation and are entered the same way.
 
 .. list-table::
    :header-rows: 1
@@ -222,4 +222,10 @@ The plan was reviewed before any design work, against the requirements alone and
      - moderate
      - The routed repair splits every leaf whose registers read over 66 ps at SS between its buffer and a second one on the same input net, each at the centre of its registers, and repairs hold again once the split is extracted.
      - Clock pin slew at sign-off.
-     - 50.6 ps at worst at TT, two leaves split (run ``2026-12-24-head-entry``)
+     - 55.0 ps at worst at TT, four leaves split (run ``2026-12-25-whole-run``)
+   * - IM-16
+     - After the routed repair, every failing path began at the updater's slot ring head (-41.0 ps, 147 endpoints, run ``2026-12-24-slot-copies``), while most of the registers that they reached had 200 ps or more of setup slack on their own outputs.
+     - moderate
+     - The routed repair swaps threshold voltages first and then delays the clock of each failing capture register off the port paths by tree buffers, as far as its output paths and its hold at FF allow.
+     - Setup and hold at sign-off.
+     - setup open at -45.1 ps on 28 endpoints (TNS -0.18 ns), hold met (run ``2026-12-25-whole-run``)

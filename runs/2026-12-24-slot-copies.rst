@@ -60,7 +60,8 @@ buffered 35 nets over the slew limit in the first round and 1 in the second, spl
 threshold voltage swap changed 932 cells in four rounds.
 
 Sign-off, as far as it had run when this record was written (IR drop, clocks, constraints and routing were still
-running)::
+running). The session ended before those checks and the own scripts finished, and they were not run again on this
+run; run ``2026-12-25-whole-run`` covers them::
 
    PASS  equiv        6 of 6 items passed
    PASS  gatesim      20 of 20 items passed

@@ -216,7 +216,7 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0 after 19 rounds; 1 routing marker after the routed repair
      - 56.3% by ``make check-layout``
    * - 2026-12-24-slot-copies
-     - sign-off, setup open (IR drop, clocks, constraints and routing still running when recorded)
+     - sign-off, setup open; IR drop, clocks, constraints, routing and the own scripts never finished
      - -41.0 (met at global route)
      - -1.0
      - met
@@ -231,3 +231,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - not run
      - 0 after each round's detailed route
      - 29,782 (56% utilization, trial 1)
+   * - 2026-12-25-whole-run
+     - whole ``make signoff``, SIGNOFF OPEN with setup the only open item
+     - -45.1 (-1.7 at global route)
+     - -0.18
+     - met (10.0 at sign-off)
+     - 0
+     - 0 after the route and after each round of the routed repair
+     - 29,755 of cells and macros (56.3% utilization)

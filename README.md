@@ -2,43 +2,41 @@
 
 Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge router ASIC. It holds 768 next-hop objects (`NUM_OBJECTS`), each linked into the dependents list of the route that resolves it. When the FIB update engine reports a route change on the 72-bit event bus, the tracker walks that route's dependents with four lanes, queues each one once in a pending bitmap, looks each one up again in a seven-level IPv4 trie, reads the route, and sends every changed object to the forwarding pipeline on the 48-bit swap bus. Recursive routes are followed to a depth of four. Software loads the tables over AXI4-Lite, and a March C- BIST on all 13 SRAM macros is run from the IEEE 1149.1 TAP or over AXI4-Lite. The block is one flat level, `nhr`, in ASAP7 at 850 MHz.
 
-![layout of run 2026-12-24-slot-copies, drawn from its GDS](runs/2026-12-24-slot-copies.png)
+![layout of run 2026-12-25-whole-run, drawn from its GDS](runs/2026-12-25-whole-run.png)
 
-The picture is drawn from the GDS of run `2026-12-24-slot-copies`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
+The picture is drawn from the GDS of run `2026-12-25-whole-run`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. Setup at SS misses by 41.0 ps in the latest run, `2026-12-24-slot-copies`.
+The design is **not signed off**. In run `2026-12-25-whole-run`, a whole `make signoff` from an empty build folder, sign-off ended in SIGNOFF OPEN with setup at SS the only open item. It misses by 45.1 ps on 28 endpoints (TNS -0.18 ns) in `func`, `capture` and `mbist`, from `u_updater.issue_copy[1]` to `u_updater.head_entry[44]`. The other 27 checks pass, among them hold in every mode, clocks, IR drop, slew and load, routing, DRC and LVS, and every own script of the target passes. The run record says how its routed repair came from a later commit than its earlier stages, and why the own scripts after the first were run again by hand.
 
-Run `2026-12-24-head-entry` took the RTL with the queue head entry in a register to a GDS, and its sign-off run ended in SIGNOFF FAIL. Setup misses by 126.0 ps at SS (894 endpoints, TNS -33.1 ns). Hold is met at FF in every mode, no pin exceeds a slew or load limit at any corner, and the worst clock pin slew at TT is 50.6 ps against 60. The failures other than setup come from one fault of the routed repair, since fixed: a split clock leaf's new buffer and its net had the same name, so every check that reads the netlist stopped, and the two new nets read as having no parasitics. One M3 spacing marker was left by the repair's second detailed route.
-
-Run `2026-12-24-slot-copies` keeps the slot ring's head in 16 copies and repairs setup and hold a second time at global route. It is the first run to meet setup and hold at global route, and its routed repair ended at -41.0 ps (TNS -1.0 ns) with hold met, by the flow's own extraction. Sign-off reads the same -41.0 ps (147 endpoints, TNS -1.0 ns) in `func`, `capture` and `mbist`, from `u_updater.slot_head[2]` to `u_axi.walk_cmd_valid`. Hold, slew, load, parasitics, power, DRC, LVS, equivalence, gate-level simulation and the crossings pass. The IR drop, clock, constraint and routing checks had not finished when this was written.
+The earlier run `2026-12-24-slot-copies` ended its routed repair at -41.0 ps on 147 endpoints (TNS -1.0 ns), all from the slot ring head. With the useful skew step added since then, the whole run ended with 28 failing endpoints and a TNS of -0.18 ns, but its worst path is a different one, with a long and slow net at its end. A further round of skew and sizing on that run's database reached -23.1 ps in a trial (run `2026-12-25-useful-skew-trials`), and is not yet part of the flow.
 
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-Each row names the run that gave its figure. Bench figures come from the sign-off of run `2026-12-24-slot-copies`.
+Each row names the run that gave its figure. Bench figures come from the sign-off of run `2026-12-25-whole-run`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -41.0 ps after the routed repair, extracted, in `func`, `capture` and `mbist` (147 endpoints, TNS -1.0 ns); met at global route | `2026-12-24-slot-copies` |
-| hold at FF | no negative slack | met in every mode | `2026-12-24-slot-copies` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -45.1 ps in `func`, `capture` and `mbist` (28 endpoints, TNS -0.18 ns); met in `shift` and at FF | `2026-12-25-whole-run` |
+| hold at FF | no negative slack | met in every mode, 10.0 ps at worst | `2026-12-25-whole-run` |
 | retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload` |
 | retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
 | relink rate (not held to a limit) | measured | 25.97 cycles a moved object | bench `test=single` |
 | memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | bench `test=bist` |
-| BIST on the final netlist from the TAP | passes on every macro | the sign-off's gate-level runs of the bench on the final netlist pass, `test=bist` among them | `2026-12-24-slot-copies` |
+| BIST on the final netlist from the TAP | passes on every macro | the sign-off's gate-level runs of the bench on the final netlist pass, `test=bist` among them | `2026-12-25-whole-run` |
 | macros | 13 at their sizes | 18,115 um2 by their LEF outlines | floorplan |
-| utilization | 53% | 53.1% after detailed placement, 55.7% after routing with the tree, repair and hold buffers | `2026-12-24-routed-balance` (`make check-floorplan check-layout`) |
-| SLVT share | at most 32% of cells | 14.1% of 93,037 cells after the routed repair | `2026-12-24-slot-copies` (flow report) |
-| scan | 16 chains within five flops | 16 chains of 558 to 559, 4 lockup latches; shift simulation passes on every chain | `2026-12-24-routed-balance` (`make scan-def scan-sim`) |
-| four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-24-routed-balance` (`make xprop-sim`) |
-| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 439.7 ps mean insertion, 89.8 ps skew at SS (266.5 and 75.9 ps at FF); crossing registers 5.5 ps apart at SS, 6.2 ps at FF; clock pin slew 63.5 ps at TT on 9 pins against 60 | `2026-12-24-routed-balance` (`make clock-report`, sign-off) |
-| routing | signals on M1 to M7, no overflow, no violation | no global overflow; clean after 13 rounds; routing, DRC and LVS checks pass | `2026-12-24-routed-balance` |
-| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | no pin over a limit at any corner | `2026-12-24-slot-copies` |
-| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 87.2 mW: 2.37% on VDD and 2.03% on VSS, so 2.96% at 1.25 times | `2026-12-24-routed-balance` |
-| coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches | `2026-12-24-routed-balance` |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-24-slot-copies` |
-| sign-off | SIGNOFF PASS in all four modes | SIGNOFF OPEN: slack, clocks and electrical open, 25 checks pass | `2026-12-24-routed-balance` |
+| utilization | 53% | 53.7% after detailed placement, 56.3% after routing with the tree, repair and hold buffers | `2026-12-25-whole-run` (`make check-floorplan check-layout`) |
+| SLVT share | at most 32% of cells | 13.8% of 92,626 cells after the routed repair | `2026-12-25-whole-run` (`make check-layout`) |
+| scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; shift simulation passes on every chain | `2026-12-25-whole-run` (`make scan-def scan-sim`) |
+| four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-25-whole-run` (`make xprop-sim`) |
+| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 411.6 ps mean insertion, 70.8 ps skew at SS (244.2 and 51.9 ps at FF); crossing registers 5.0 ps apart at SS, 1.4 ps at FF; clock pin slew 55.0 ps at TT against 60 | `2026-12-25-whole-run` (`make clock-report`, sign-off) |
+| routing | signals on M1 to M7, no overflow, no violation | no global overflow; every detailed route clean; routing, DRC and LVS checks pass | `2026-12-25-whole-run` |
+| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | no pin over a limit at any corner | `2026-12-25-whole-run` |
+| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 87.4 mW: 2.24% on VDD and 2.07% on VSS, so 2.80% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-25-whole-run` |
+| coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches | `2026-12-25-whole-run` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-25-whole-run` |
+| sign-off | SIGNOFF PASS in all four modes | SIGNOFF OPEN: slack open, 27 checks pass | `2026-12-25-whole-run` |
 
 The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them.
 
