@@ -7,7 +7,7 @@ skew step) changed only ``flow/eco.tcl``, and it was merged into the checkout wh
 the routed repair started. The repair's key holds the hash of that file as in ``df59503``, and no input of an
 earlier stage differs between the two commits. Later commits change a comment in ``flow/eco.tcl`` and documents,
 so a clean run of the current commit repeats the routed repair with the same commands. Every stage ran at 8
-threads, and the sign-off run and the own scripts followed in the same make target.
+threads, and the sign-off run and the first own script followed in the same make target.
 
 .. list-table::
    :header-rows: 1
