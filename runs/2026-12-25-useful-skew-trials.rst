@@ -10,8 +10,8 @@ registers (``seq_mask[5]``, ``issue_copy[4]``) failed on both sides. The launch 
 head registers had 19 to 87 ps of setup slack on their own inputs, most of them under 50 ps.
 
 Trials 1 and 2 ran on a copy of that run's routed database, trial 1 with ``flow/eco.tcl`` as changed here at 6
-threads and trial 2 as a separate script at 4 threads on its result. Trial 2's and trial 3's scripts are not part
-of the flow.
+threads and trial 2 as a separate script at 4 threads on its result. The scripts of trials 2 to 4 are not part of the
+flow.
 
 Trial 1, useful skew with the crossing registers excluded
 ---------------------------------------------------------
@@ -74,6 +74,11 @@ about 10 ps is real, but the resizer cannot see it, so sizing was not added to t
      - -0.21
      - 41
      - met
+   * - trial 4, the round with driver buffers on slow nets
+     - -15.1
+     - -0.02
+     - 3
+     - met
 
 Trial 3, a further round on the routed repair of run 2026-12-25-whole-run
 --------------------------------------------------------------------------
@@ -85,5 +90,20 @@ one more round: useful skew as in the flow (10 buffers for 28 failing endpoints)
 ended at -23.1 ps with TNS -210.3 ps over 41 endpoints, hold met, led by ``u_axi.walk_cmd_valid`` (-23.1 ps) and
 ``u_updater.issue_copy[7]`` (-14.6 ps). ``head_entry[44]`` went from -45.1 to -12.4 ps. The resizer again read
 the design as met before the route.
+
+Trial 4, the same round with driver buffers on slow nets
+--------------------------------------------------------
+
+Trial 4 repeated trial 3 on the same database with one step ahead of the skew. Each net on a failing path whose
+sink read more than 150 ps of slew at SS got a BUFx6f at its driver, six nets in all, ``head_entry[44]``'s among
+them. The skew then delayed 8 register groups for 19 failing endpoints, the resizer resized 11 cells and swapped
+pins on 6, and 71 nets were routed again. Extracted and swapped, the round ended at -15.1 ps with TNS -18.8 ps
+over three endpoints, hold met::
+
+   timing round4_swapped slow: setup WNS -15.1 TNS -18.8, hold WNS 0.0 TNS 0.0
+   timing round4_swapped fast: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0
+
+The three were ``u_axi.walk_cmd_valid`` (-15.1 ps), whose hold at FF allows only one skew buffer,
+``u_updater.win_rdata[68]`` (-3.6 ps) and ``u_walker.queue_ends[100]`` (-0.1 ps).
 
 Not checked: no trial went through the finish stage or sign-off, and the clock report was not run on them.

@@ -127,6 +127,7 @@ the stopped run, and the figures above were taken from it before that.
    * - four-state reset simulation
      - 800 cycles after reset, no unknown control output, on the synthesized and the final netlist
 
-Run ``2026-12-25-useful-skew-trials`` took this run's repaired database through one more round of skew, sizing
-and hold repair with a probe script, and reached -23.1 ps once routed and extracted. The flow does not have that
-round yet.
+Run ``2026-12-25-useful-skew-trials`` took this run's repaired database through one more round with probe scripts.
+Skew, sizing and hold repair reached -23.1 ps once routed and extracted, and the same round with a BUFx6f at the
+driver of each slow net on a failing path reached -15.1 ps on three endpoints. The flow does not have that round
+yet.

@@ -225,8 +225,8 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - not measured yet
    * - 2026-12-25-useful-skew-trials
      - routed repair trials on the routes of ``2026-12-24-slot-copies`` and ``2026-12-25-whole-run``, no sign-off
-     - -41.5; -31.7 with sizing
-     - -0.17; -0.08 with sizing
+     - -41.5; -31.7 with sizing; -15.1 on the whole run's repair
+     - -0.17; -0.08 with sizing; -0.02 on the whole run's repair
      - met
      - not run
      - 0 after each round's detailed route

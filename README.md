@@ -8,7 +8,7 @@ The picture is drawn from the GDS of run `2026-12-25-whole-run`: trie levels 1 t
 
 The design is **not signed off**. In run `2026-12-25-whole-run`, a whole `make signoff` from an empty build folder, sign-off ended in SIGNOFF OPEN with setup at SS the only open item. It misses by 45.1 ps on 28 endpoints (TNS -0.18 ns) in `func`, `capture` and `mbist`, from `u_updater.issue_copy[1]` to `u_updater.head_entry[44]`. The other 27 checks pass, among them hold in every mode, clocks, IR drop, slew and load, routing, DRC and LVS, and every own script of the target passes. The run record says how its routed repair came from a later commit than its earlier stages, and why the own scripts after the first were run again by hand.
 
-The earlier run `2026-12-24-slot-copies` ended its routed repair at -41.0 ps on 147 endpoints (TNS -1.0 ns), all from the slot ring head. With the useful skew step added since then, the whole run ended with 28 failing endpoints and a TNS of -0.18 ns, but its worst path is a different one, with a long and slow net at its end. A further round of skew and sizing on that run's database reached -23.1 ps in a trial (run `2026-12-25-useful-skew-trials`), and is not yet part of the flow.
+The earlier run `2026-12-24-slot-copies` ended its routed repair at -41.0 ps on 147 endpoints (TNS -1.0 ns), all from the slot ring head. With the useful skew step added since then, the whole run ended with 28 failing endpoints and a TNS of -0.18 ns, but its worst path is a different one, with a long and slow net at its end. A further round on that run's database, with a strong buffer at the driver of each slow net on a failing path, then skew, sizing and hold repair, reached -15.1 ps on three endpoints in a trial (run `2026-12-25-useful-skew-trials`). It is not yet part of the flow.
 
 `signoff/pending` lists every open item with its figure.
 
