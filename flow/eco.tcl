@@ -178,6 +178,137 @@ proc buffer_slow_nets {round} {
   puts "eco: round $round, [dict size $slow_nets] nets over a slew limit, $count buffered at the driver"
 }
 
+# useful skew at failing capture registers
+# In run 2026-12-24-slot-copies every path that still failed after the swap began at the updater's slot ring
+# head, and most of the registers that they reached had 200 ps or more to spare on their own output paths. Such a
+# register's clock is delayed by tree buffers between its leaf and its clock pin, as many as its own output paths
+# and its hold at the fast corner allow. On that route, against another register of the same leaf, 9 of 14 such
+# buffers delayed their registers by 16 to 31 ps at SS and by 0.52 to 0.66 of that at FF, and the others differed
+# by their wires, so the fast corner is taken to see 0.7 of the slow corner's delay. Registers
+# on port paths keep their clock, because their arrival sets the port budgets. Crossing registers may move, since
+# the paths between clk and aclk are timed like any other, and the crossing balance is judged on the mean of
+# every crossing register.
+set skew_margin_ps 10.0
+set skew_hold_ratio 0.7
+
+proc delay_failing_registers {round} {
+  global skew_margin_ps skew_hold_ratio routed_buffer_delay_ps eco_hold_margin_ps clock_buffer
+  set test_ports [get_ports {clk aclk tck scan_en scan_mode}]
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+    lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set skew_groups {}
+  set kept_clock 0
+  foreach {endpoint slack} $failing {
+    set data_pin [get_pins -quiet $endpoint]
+    if {![llength $data_pin]} {
+      incr kept_clock
+      continue
+    }
+    set register [get_cells -of_objects $data_pin]
+    set clock_pin {}
+    set output_pin {}
+    set input_pins {}
+    foreach pin [get_pins -of_objects $register] {
+      switch [get_property $pin lib_pin_name] {
+        CLK { set clock_pin $pin }
+        Q - QN { set output_pin $pin }
+        default { lappend input_pins $pin }
+      }
+    }
+    if {![llength $clock_pin] || ![llength $output_pin]} {
+      incr kept_clock
+      continue
+    }
+    set on_port 0
+    foreach point [concat [get_fanin -to $data_pin -startpoints_only -flat] [get_fanout -from $output_pin -endpoints_only -flat]] {
+      set port [get_ports -quiet [get_full_name $point]]
+      if {[llength $port] && $port ni $test_ports} {
+        set on_port 1
+      }
+    }
+    if {$on_port} {
+      incr kept_clock
+      continue
+    }
+    set output_slack [get_property $output_pin slack_max]
+    # the scan input's hold in shift counts as much as the data input's
+    set hold_slack [tcl::mathfunc::min {*}[lmap pin $input_pins { get_property $pin slack_min }]]
+    set count [expr {int(ceil((-$slack + $skew_margin_ps) / $routed_buffer_delay_ps))}]
+    while {$count > 0 && ($count * $routed_buffer_delay_ps > $output_slack - $skew_margin_ps ||
+        $count * $routed_buffer_delay_ps * $skew_hold_ratio > $hold_slack - $eco_hold_margin_ps)} {
+      incr count -1
+    }
+    if {$count < 1} {
+      incr kept_clock
+      continue
+    }
+    dict lappend skew_groups [list [get_full_name [get_nets -of_objects $clock_pin]] $count] $clock_pin
+  }
+  set skew_buffers 0
+  dict for {group pins} $skew_groups {
+    lassign $group leaf count
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [pin_location [sta::sta_to_db_pin $pin]] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+    for {set index 0} {$index < $count} {incr index} {
+      # insert_buffer appends a number to both names, so the net is found from the buffer that it returns
+      set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location $location -buffer_name clk_skew_${round}_$skew_buffers -net_name clk_skew_net_${round}_$skew_buffers]
+      [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+      incr skew_buffers
+    }
+  }
+  puts "eco: round $round, [expr {[llength $failing] / 2}] failing endpoints, [dict size $skew_groups] register groups delayed by\
+    $skew_buffers buffers, $kept_clock endpoints kept on their clock"
+}
+
+# slow nets on failing paths
+# After the second round the worst endpoint of run 2026-12-25-whole-run was fed by a NOR2x2 placed 95 um away,
+# at 196 ps of slew. Such a net is within its limit, so the slew repair leaves it, and the resizer's sizing keeps
+# its wire. A net on a failing path whose load pin reads more than 150 ps gets a strong SLVT buffer at its driver.
+proc buffer_failing_slow_nets {round} {
+  global clock_buffer
+  set drive_buffer BUFx6f_ASAP7_75t_SL
+  set slow_slew_ps 150.0
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      lappend pins [get_full_name [get_property $point pin]]
+    }
+  }
+  set slow_nets {}
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slew_max] > $slow_slew_ps} {
+      set net [get_nets -of_objects $pin]
+      dict set slow_nets [get_full_name $net] $net
+    }
+  }
+  set count 0
+  dict for {name net} $slow_nets {
+    set driver NULL
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $clock_buffer} continue
+    lassign [pin_location $driver] x y
+    insert_buffer -net $net -buffer_cell $drive_buffer -buffer_name eco_drive_${round}_$count \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  puts "eco: round $round, [dict size $slow_nets] slow nets on failing paths, $count buffered at the driver"
+}
+
 # The swap comes first, so that the useful skew below is planned on the paths that the swap cannot mend. A
 # swapped cell keeps its footprint, so it is in the snapshot and its nets are not routed again.
 swap_failing_to_slvt
@@ -205,7 +336,7 @@ constrain_reset_hold
 # slew and load on extracted parasitics
 # The resizer's setup repair is not used here. It has no parasitics for the nets that it makes, and it made the
 # extracted WNS worse on both routed databases that it was tried on (runs 2026-12-23-routed-repair and
-# 2026-12-24-routed-repair-clean).
+# 2026-12-24-routed-repair-clean). Only its sizing and pin swaps run, in the third round.
 repair_design -max_utilization $repair_max_utilization
 
 buffer_slow_nets first
@@ -293,92 +424,7 @@ if {!$leaves} {
   error "eco: no clock leaf found"
 }
 
-# useful skew at failing capture registers
-# In run 2026-12-24-slot-copies every path that still failed after the swap began at the updater's slot ring
-# head, and most of the registers that they reached had 200 ps or more to spare on their own output paths. Such a
-# register's clock is delayed by tree buffers between its leaf and its clock pin, as many as its own output paths
-# and its hold at the fast corner allow. On that route, against another register of the same leaf, 9 of 14 such
-# buffers delayed their registers by 16 to 31 ps at SS and by 0.52 to 0.66 of that at FF, and the others differed
-# by their wires, so the fast corner is taken to see 0.7 of the slow corner's delay. Registers
-# on port paths keep their clock, because their arrival sets the port budgets. Crossing registers may move, since
-# the paths between clk and aclk are timed like any other, and the crossing balance is judged on the mean of
-# every crossing register.
-set skew_margin_ps 10.0
-set skew_hold_ratio 0.7
-set test_ports [get_ports {clk aclk tck scan_en scan_mode}]
-set failing {}
-foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
-  lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
-}
-set skew_groups {}
-set kept_clock 0
-foreach {endpoint slack} $failing {
-  set data_pin [get_pins -quiet $endpoint]
-  if {![llength $data_pin]} {
-    incr kept_clock
-    continue
-  }
-  set register [get_cells -of_objects $data_pin]
-  set clock_pin {}
-  set output_pin {}
-  set input_pins {}
-  foreach pin [get_pins -of_objects $register] {
-    switch [get_property $pin lib_pin_name] {
-      CLK { set clock_pin $pin }
-      Q - QN { set output_pin $pin }
-      default { lappend input_pins $pin }
-    }
-  }
-  if {![llength $clock_pin] || ![llength $output_pin]} {
-    incr kept_clock
-    continue
-  }
-  set on_port 0
-  foreach point [concat [get_fanin -to $data_pin -startpoints_only -flat] [get_fanout -from $output_pin -endpoints_only -flat]] {
-    set port [get_ports -quiet [get_full_name $point]]
-    if {[llength $port] && $port ni $test_ports} {
-      set on_port 1
-    }
-  }
-  if {$on_port} {
-    incr kept_clock
-    continue
-  }
-  set output_slack [get_property $output_pin slack_max]
-  # the scan input's hold in shift counts as much as the data input's
-  set hold_slack [tcl::mathfunc::min {*}[lmap pin $input_pins { get_property $pin slack_min }]]
-  set count [expr {int(ceil((-$slack + $skew_margin_ps) / $routed_buffer_delay_ps))}]
-  while {$count > 0 && ($count * $routed_buffer_delay_ps > $output_slack - $skew_margin_ps ||
-      $count * $routed_buffer_delay_ps * $skew_hold_ratio > $hold_slack - $eco_hold_margin_ps)} {
-    incr count -1
-  }
-  if {$count < 1} {
-    incr kept_clock
-    continue
-  }
-  dict lappend skew_groups [list [get_full_name [get_nets -of_objects $clock_pin]] $count] $clock_pin
-}
-set skew_buffers 0
-dict for {group pins} $skew_groups {
-  lassign $group leaf count
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [pin_location [sta::sta_to_db_pin $pin]] pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
-  for {set index 0} {$index < $count} {incr index} {
-    # insert_buffer appends a number to both names, so the net is found from the buffer that it returns
-    set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location $location -buffer_name clk_skew_$skew_buffers -net_name clk_skew_net_$skew_buffers]
-    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
-    incr skew_buffers
-  }
-}
-puts "eco: [expr {[llength $failing] / 2}] failing endpoints, [dict size $skew_groups] register groups delayed by\
-  $skew_buffers buffers, $kept_clock endpoints kept on their clock"
+delay_failing_registers first
 
 # hold at the fast corner
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
@@ -397,7 +443,22 @@ buffer_slow_nets second
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
 route_changes second
 
+# third round on the second round's extraction
+# On the database of run 2026-12-25-whole-run, which ended at -45.1 ps on 28 endpoints, this round reached -15.1 ps
+# on three endpoints (TNS -18.8 ps) with hold met (trial 4 of run 2026-12-25-useful-skew-trials). The resizer's
+# sizing reads each net that it touches from its pins, so it is judged only on the extraction that follows.
+extract_routed
+swap_failing_to_slvt
+take_snapshot
+global_route -start_incremental
+buffer_failing_slow_nets third
+delay_failing_registers third
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 5 -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
+route_changes third
+
 # setup that the rounds left
+extract_routed
 swap_failing_to_slvt
 report_vt_share
 
