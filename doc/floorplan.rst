@@ -287,9 +287,10 @@ only the cells that were added or resized, with every other cell locked. The glo
 every net whose pins changed, the wires of those nets are removed, and the detailed router routes them while it
 keeps every other net as it was. Antenna repair follows as in the routing stage.
 
-The stage does not use the resizer's setup repair. The resizer has no parasitics for the nets that it makes, so its setup repair
-underrated exactly the new wires and made the extracted WNS worse on both routed databases where it was tried
-(runs ``2026-12-23-routed-repair`` and ``2026-12-24-routed-repair-clean``). Without it the stage cleared hold and
+The stage does not use the resizer's full setup repair, only its sizing and pin swaps in the third round below.
+The resizer has no parasitics for the nets that it makes, so its setup repair underrated exactly the new wires and
+made the extracted WNS worse on both routed databases where it was tried (runs ``2026-12-23-routed-repair`` and
+``2026-12-24-routed-repair-clean``). Without it the stage cleared hold and
 load at a cost of 0.6 ps of setup (run ``2026-12-24-routed-repair-hold``). ``FINISH_FROM=route`` finishes from the
 routed design instead.
 
@@ -332,6 +333,16 @@ round. In run ``2026-12-24-slot-copies`` every path that still failed began at t
 most of the registers that they reached had 200 ps or more of setup slack on their own output paths. The clock of each
 failing capture register is delayed by BUFx12 buffers between its leaf and its clock pin, one for each 25 ps that
 it needs with a margin of 10 ps, and only as many as its output paths and its hold at FF allow, with FF taken to
-see 0.7 of the delay at SS. Registers on port paths keep their clock, since their latency sets the port budgets.
-The first round's hold repair and the second round's extraction then check the moved registers like any other.
+see 0.7 of the delay at SS. The port budgets count from each clock's mean arrival, so a register on a port path is
+delayed only as far as keeps its clock inside the port skew window around that mean at SS and FF (5% of the
+period, at least 30 ps, less the same 10 ps margin), with each buffer counted at twice its planned delay. The first
+round's hold repair and the second round's extraction then check the moved registers like any other.
+
+A third round works on the second round's extraction. It swaps threshold voltages again, puts an SLVT BUFx6f at the
+driver of each net on a failing path whose load pin reads more than 150 ps of slew, plans useful skew again on the
+result, and lets the resizer size cells and swap pins on the failing paths with a margin of 5 ps, before hold repair
+and the route of the changed nets. The worst endpoint of run ``2026-12-25-whole-run`` was fed by a NOR2x2 placed
+95 um away at 196 ps of slew, a net within its limit that the slew repair leaves alone. The resizer reads each net
+that it touches from its pins, so the round is judged only on the extraction that follows, and the threshold
+voltage swap runs once more on that extraction.
 

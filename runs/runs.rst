@@ -239,3 +239,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 after the route and after each round of the routed repair
      - 29,755 of cells and macros (56.3% utilization)
+   * - 2026-12-25-rtl-freeze
+     - RTL freeze at ``c04a279``, no run of its own; figures from ``2026-12-25-whole-run``
+     - as that run
+     - as that run
+     - as that run
+     - as that run
+     - as that run
+     - 29,755 of cells and macros; die 55,685

@@ -40,6 +40,10 @@ Each row names the run that gave its figure. Bench figures come from the sign-of
 
 The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them.
 
+## RTL freeze
+
+The RTL is frozen at commit `c04a279` (run record `2026-12-25-rtl-freeze`, figures from run `2026-12-25-whole-run`). After synthesis it holds 78,909 standard cells of 9,194 um2, and after routing 101,378 cells of 11,640 um2 beside 18,115 um2 of macros. The core is 325.08 by 162.54 um and the die 333.72 by 166.86 um (55,685 um2), a 2:1 outline that the frozen RTL fills to 53.7% after detailed placement. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test.
+
 ## Building and testing
 
 The project needs the installed `signoff` command, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog (for the four-state simulation in `make signoff`), KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`). Only a `SIGNOFF PASS` of `signoff run signoff/nhr.toml` counts as signed off.
