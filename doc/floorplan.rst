@@ -333,10 +333,12 @@ round. In run ``2026-12-24-slot-copies`` every path that still failed began at t
 most of the registers that they reached had 200 ps or more of setup slack on their own output paths. The clock of each
 failing capture register is delayed by BUFx12 buffers between its leaf and its clock pin, one for each 25 ps that
 it needs with a margin of 10 ps, and only as many as its output paths and its hold at FF allow, with FF taken to
-see 0.7 of the delay at SS. The port budgets count from each clock's mean arrival, so a register on a port path is
-delayed only as far as keeps its clock inside the port skew window around that mean at SS and FF (5% of the
-period, at least 30 ps, less the same 10 ps margin), with each buffer counted at twice its planned delay. The first
-round's hold repair and the second round's extraction then check the moved registers like any other.
+see 0.7 of the delay at SS. Registers on port paths keep their clock, since their latency sets the port budgets.
+The hold of a scan input whose path has more than 200 ps of setup slack does not limit the count, because the hold
+repair that follows pads that path. At the end of run ``2026-12-25-whole-run`` the scan input's hold (21 to 45 ps)
+had held back 9 of the 26 failing registers, among them the worst, ``head_entry[44]`` (-45.1 ps), whose data input
+had 124 ps of hold. The first round's hold repair and the second round's extraction then check the moved registers
+like any other.
 
 A third round works on the second round's extraction. It swaps threshold voltages again, puts an SLVT BUFx6f at the
 driver of each net on a failing path whose load pin reads more than 150 ps of slew, plans useful skew again on the

@@ -190,9 +190,10 @@ proc buffer_slow_nets {round} {
 # every crossing register.
 set skew_margin_ps 10.0
 set skew_hold_ratio 0.7
+set scan_setup_reserve_ps 200.0
 
 proc delay_failing_registers {round} {
-  global skew_margin_ps skew_hold_ratio routed_buffer_delay_ps eco_hold_margin_ps clock_buffer
+  global skew_margin_ps skew_hold_ratio scan_setup_reserve_ps routed_buffer_delay_ps eco_hold_margin_ps clock_buffer
   set test_ports [get_ports {clk aclk tck scan_en scan_mode}]
   set failing {}
   foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
@@ -232,9 +233,16 @@ proc delay_failing_registers {round} {
       incr kept_clock
       continue
     }
+    # A scan input with ample setup slack is left to the hold repair that follows. At the end of run
+    # 2026-12-25-whole-run the scan input's hold (21 to 45 ps) held back 9 of the 26 failing registers, among them
+    # head_entry[44] at -45.1 ps with 124 ps of hold on its data input, and the scan path of walk_cmd_valid had
+    # 1.0 ns of setup slack.
     set output_slack [get_property $output_pin slack_max]
-    # the scan input's hold in shift counts as much as the data input's
-    set hold_slack [tcl::mathfunc::min {*}[lmap pin $input_pins { get_property $pin slack_min }]]
+    set hold_slack inf
+    foreach pin $input_pins {
+      if {[get_property $pin lib_pin_name] in {SI SE} && [get_property $pin slack_max] > $scan_setup_reserve_ps} continue
+      set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
+    }
     set count [expr {int(ceil((-$slack + $skew_margin_ps) / $routed_buffer_delay_ps))}]
     while {$count > 0 && ($count * $routed_buffer_delay_ps > $output_slack - $skew_margin_ps ||
         $count * $routed_buffer_delay_ps * $skew_hold_ratio > $hold_slack - $eco_hold_margin_ps)} {
