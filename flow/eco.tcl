@@ -192,11 +192,11 @@ set skew_margin_ps 10.0
 set skew_hold_ratio 0.7
 set scan_setup_reserve_ps 200.0
 
-proc delay_failing_registers {round} {
+proc delay_failing_registers {round slack_limit} {
   global skew_margin_ps skew_hold_ratio scan_setup_reserve_ps routed_buffer_delay_ps eco_hold_margin_ps clock_buffer
   set test_ports [get_ports {clk aclk tck scan_en scan_mode}]
   set failing {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max $slack_limit] {
     lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
   set skew_groups {}
@@ -273,7 +273,7 @@ proc delay_failing_registers {round} {
       incr skew_buffers
     }
   }
-  puts "eco: round $round, [expr {[llength $failing] / 2}] failing endpoints, [dict size $skew_groups] register groups delayed by\
+  puts "eco: round $round, [expr {[llength $failing] / 2}] endpoints under $slack_limit ps, [dict size $skew_groups] register groups delayed by\
     $skew_buffers buffers, $kept_clock endpoints kept on their clock"
 }
 
@@ -432,7 +432,7 @@ if {!$leaves} {
   error "eco: no clock leaf found"
 }
 
-delay_failing_registers first
+delay_failing_registers first 0
 
 # hold at the fast corner
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
@@ -460,7 +460,10 @@ swap_failing_to_slvt
 take_snapshot
 global_route -start_incremental
 buffer_failing_slow_nets third
-delay_failing_registers third
+# Paths within a few picoseconds of failing are delayed too, since this round's sizing and route move them and no
+# round follows. In run 2026-12-25-scan-hold, queue_ends[100] passed when this round was planned and missed by
+# 4.7 ps after it, with 62 more endpoints within 5 ps of failing, 55 of them in the walker's queue.
+delay_failing_registers third $skew_margin_ps
 repair_timing -setup -sequence "sizeup,swap" -setup_margin 5 -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization -verbose
 route_changes third
