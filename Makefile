@@ -110,7 +110,7 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 route: $(BUILD)/route.odb
 
 # slew, load and hold repair on the routed database, with the changed nets routed again
-$(BUILD)/eco.key: $(BUILD)/route.odb flow/eco.tcl $(FLOW_BLOCK_DIR)/tree_balance.tcl $(FLOW_BLOCK_DIR)/routed_balance.tcl \
+$(BUILD)/eco.key: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(FLOW_BLOCK_DIR)/tree_balance.tcl $(FLOW_BLOCK_DIR)/routed_balance.tcl \
 		$(FLOW_LIB) $(SDC) FORCE
 	$(key)
 

@@ -282,7 +282,10 @@ The placement and global-route estimates miss the extracted parasitics by tens o
 last repair stage works on the routed design, and the finish stage starts from it. The routing stage extracts the
 parasitics after it has saved its database, and the repair reads them from that file. Extraction reorders the wires
 in memory, and a detailed route in the same session then read every routed net as a short (over three million
-markers within its first round). The stage repairs slew and load, then hold with a margin of 10 ps, and legalizes
+markers within its first round). A database saved after such an extraction also loses the router's patches: the
+repaired database of run ``2026-12-25-third-round`` broke 47,338 routing rules at sign-off. The repair therefore
+writes a copy of its database for each extraction and extracts it in a process of its own, which gave the routing
+stage's SPEF again to the byte. The stage repairs slew and load, then hold with a margin of 10 ps, and legalizes
 only the cells that were added or resized, with every other cell locked. The global router updates the guides of
 every net whose pins changed, the wires of those nets are removed, and the detailed router routes them while it
 keeps every other net as it was. Antenna repair follows as in the routing stage.

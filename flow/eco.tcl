@@ -96,10 +96,18 @@ proc route_changes {round} {
   }
 }
 
+# Extraction rewrites every wire of the database in path order and drops the router's patches. Saved after an
+# extraction in the same session, the repaired database of run 2026-12-25-third-round broke 47,338 routing rules at
+# sign-off (M2 to M7 corner spacing, V1 enclosure) where the route had none, so a copy is extracted by a process of
+# its own.
 proc extract_routed {} {
-  global rcx_rules build
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build/eco.spef
+  global build
+  set ::env(EXTRACT_DB) $build/eco_extract.odb
+  set ::env(EXTRACT_SPEF) $build/eco.spef
+  write_db $::env(EXTRACT_DB)
+  file delete $build/eco.spef
+  exec openroad -no_init -threads [ord::thread_count] -exit flow/extract.tcl >& $build/eco_extract.log
+  file delete $::env(EXTRACT_DB)
   foreach corner {slow fast} {
     read_spef -corner $corner $build/eco.spef
   }
@@ -443,7 +451,6 @@ route_changes first
 # The nets that the first round made had no extracted wire while it repaired them. In a trial on the route of
 # run 2026-12-24-routed-balance, a split clock leaf then missed hold by 28 ps once routed, so slew and hold
 # are repaired again on the extraction, and this round's cells are routed the same way.
-define_process_corner -ext_model_index 0 rcx
 extract_routed
 take_snapshot
 global_route -start_incremental
