@@ -247,3 +247,19 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - as that run
      - as that run
      - 29,755 of cells and macros; die 55,685
+   * - 2026-12-25-third-round
+     - routed repair with a third round, from the whole run's route; sign-off failed routing, DRC and LVS on a database saved after an extraction
+     - -19.0
+     - -0.04
+     - met
+     - 0
+     - 0 from the router; 47,338 at sign-off's routing check
+     - 56.3% by ``make check-layout``
+   * - 2026-12-25-scan-hold
+     - routed repair, stopped in the hand-off views, no sign-off
+     - -4.7
+     - -0.01
+     - met
+     - 0
+     - 0 from the router
+     - not measured
