@@ -207,6 +207,24 @@ proc delay_failing_registers {round slack_limit} {
   foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max $slack_limit] {
     lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
+
+  # register clock latencies by pin name, and each clock's mean and port skew window, at both corners
+  set latencies {}
+  set means {}
+  set windows {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict set latencies [get_full_name $pin] $clock $corner [sta::time_sta_ui $time]
+        dict lappend means $clock,$corner [sta::time_sta_ui $time]
+      }
+    }
+    dict set windows $clock [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
+  }
+  dict for {key times} $means {
+    dict set means $key [mean $times]
+  }
+
   set skew_groups {}
   set kept_clock 0
   foreach {endpoint slack} $failing {
@@ -245,6 +263,22 @@ proc delay_failing_registers {round slack_limit} {
     # 2026-12-25-whole-run the scan input's hold (21 to 45 ps) held back 9 of the 26 failing registers, among them
     # head_entry[44] at -45.1 ps with 124 ps of hold on its data input, and the scan path of walk_cmd_valid had
     # 1.0 ns of setup slack.
+    # In capture mode rst_n and aresetn reach every register that they reset through the synchronizers' bypass, so
+    # sign-off holds those registers to the port skew window around their clock's mean, while the port test above
+    # runs under the functional case analysis. In run 2026-12-25-separate-extraction its skew buffers took
+    # head_entry[44] 76.5 ps past the mean against 58.8, so every register stays inside the window less the margin.
+    set window_count 0
+    set clock_name [get_full_name $clock_pin]
+    if {[dict exists $latencies $clock_name]} {
+      set window_count 1000
+      dict for {clock corners} [dict get $latencies $clock_name] {
+        dict for {corner latency} $corners {
+          set step [expr {$routed_buffer_delay_ps * ($corner eq "fast" ? $skew_hold_ratio : 1.0)}]
+          set room [expr {[dict get $means $clock,$corner] + [dict get $windows $clock] - $skew_margin_ps - $latency}]
+          set window_count [expr {min($window_count, int(floor($room / $step)))}]
+        }
+      }
+    }
     set output_slack [get_property $output_pin slack_max]
     set hold_slack inf
     foreach pin $input_pins {
@@ -252,7 +286,7 @@ proc delay_failing_registers {round slack_limit} {
       set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
     }
     set count [expr {int(ceil((-$slack + $skew_margin_ps) / $routed_buffer_delay_ps))}]
-    while {$count > 0 && ($count * $routed_buffer_delay_ps > $output_slack - $skew_margin_ps ||
+    while {$count > 0 && ($count > $window_count || $count * $routed_buffer_delay_ps > $output_slack - $skew_margin_ps ||
         $count * $routed_buffer_delay_ps * $skew_hold_ratio > $hold_slack - $eco_hold_margin_ps)} {
       incr count -1
     }
