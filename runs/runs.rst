@@ -263,3 +263,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 from the router
      - not measured
+   * - 2026-12-25-separate-extraction
+     - sign-off from the whole run's route; setup and hold met, port skew in capture mode failed
+     - +3.0
+     - 0
+     - met (9.7 at sign-off)
+     - 0
+     - 0 from the router and at sign-off
+     - 56.4% by ``make check-layout``
