@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-16 were found in the implementation and are entered the same way.
+The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test, on the RTL unless a netlist or a run is named. IM-1 to IM-18 were found in the implementation and are entered the same way.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +226,18 @@ The plan was reviewed before any design work, against the requirements alone and
    * - IM-16
      - After the routed repair, every failing path began at the updater's slot ring head (-41.0 ps, 147 endpoints, run ``2026-12-24-slot-copies``), while most of the registers that they reached had 200 ps or more of setup slack on their own outputs.
      - moderate
-     - The routed repair swaps threshold voltages first and then delays the clock of each failing capture register off the port paths by tree buffers, as far as its output paths and its hold at FF allow.
+     - The routed repair swaps threshold voltages first and then delays the clock of each failing capture register off the port paths by tree buffers, as far as its output paths, its data input's hold at FF and the port skew window allow. A third round buffers slow nets on failing paths at their drivers, delays registers within 10 ps of failing and sizes cells.
      - Setup and hold at sign-off.
-     - setup open at -45.1 ps on 28 endpoints (TNS -0.18 ns), hold met (run ``2026-12-25-whole-run``)
+     - setup open at -1.7 ps on one endpoint, hold met (run ``2026-12-25-port-window``)
+   * - IM-17
+     - The repaired database, saved after an extraction in the same session, had lost the router's patches and broke 47,338 routing rules at sign-off, where the router had reported none (run ``2026-12-25-third-round``).
+     - serious
+     - Each extraction of the routed repair runs on a written copy of the database in a process of its own.
+     - Routing, DRC and LVS at sign-off.
+     - routing, DRC and LVS pass (run ``2026-12-25-port-window``)
+   * - IM-18
+     - In capture mode the resets reach 1,895 registers through the synchronizers' bypass and count as port paths, which the functional port test of useful skew does not see. Skew buffers put ``head_entry[44]`` 76.5 ps after the clock's mean against 58.8 (run ``2026-12-25-separate-extraction``).
+     - moderate
+     - Useful skew keeps every register inside the port skew window around its clock's mean, less 10 ps, at SS and FF.
+     - Port skew at sign-off.
+     - 34.0 ps at worst in capture mode (run ``2026-12-25-port-window``)

@@ -337,6 +337,10 @@ most of the registers that they reached had 200 ps or more of setup slack on the
 failing capture register is delayed by BUFx12 buffers between its leaf and its clock pin, one for each 25 ps that
 it needs with a margin of 10 ps, and only as many as its output paths and its hold at FF allow, with FF taken to
 see 0.7 of the delay at SS. Registers on port paths keep their clock, since their latency sets the port budgets.
+That test runs under the functional case analysis, and in capture mode the resets reach 1,895 registers through
+the synchronizers' bypass, so every moved register is also kept inside the port skew window around its clock's
+mean (5% of the period) less 10 ps, at SS and FF. Without that limit one register ended 76.5 ps after the mean
+against 58.8 (run ``2026-12-25-separate-extraction``).
 The hold of a scan input whose path has more than 200 ps of setup slack does not limit the count, because the hold
 repair that follows pads that path. At the end of run ``2026-12-25-whole-run`` the scan input's hold (21 to 45 ps)
 had held back 9 of the 26 failing registers, among them the worst, ``head_entry[44]`` (-45.1 ps), whose data input

@@ -271,3 +271,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 from the router and at sign-off
      - 56.4% by ``make check-layout``
+   * - 2026-12-25-port-window
+     - sign-off from the whole run's route, SIGNOFF OPEN with setup the only open item
+     - -1.7 (1 endpoint)
+     - -0.002
+     - met (9.6 at sign-off)
+     - 0
+     - 0 from the router and at sign-off
+     - 56.3% by ``make check-layout``

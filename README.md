@@ -2,41 +2,41 @@
 
 Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge router ASIC. It holds 768 next-hop objects (`NUM_OBJECTS`), each linked into the dependents list of the route that resolves it. When the FIB update engine reports a route change on the 72-bit event bus, the tracker walks that route's dependents with four lanes, queues each one once in a pending bitmap, looks each one up again in a seven-level IPv4 trie, reads the route, and sends every changed object to the forwarding pipeline on the 48-bit swap bus. Recursive routes are followed to a depth of four. Software loads the tables over AXI4-Lite, and a March C- BIST on all 13 SRAM macros is run from the IEEE 1149.1 TAP or over AXI4-Lite. The block is one flat level, `nhr`, in ASAP7 at 850 MHz.
 
-![layout of run 2026-12-25-whole-run, drawn from its GDS](runs/2026-12-25-whole-run.png)
+![layout of run 2026-12-25-port-window, drawn from its GDS](runs/2026-12-25-port-window.png)
 
-The picture is drawn from the GDS of run `2026-12-25-whole-run`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
+The picture is drawn from the GDS of run `2026-12-25-port-window`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. In run `2026-12-25-whole-run`, a whole `make signoff` from an empty build folder, sign-off ended in SIGNOFF OPEN with setup at SS the only open item. It misses by 45.1 ps on 28 endpoints (TNS -0.18 ns) in `func`, `capture` and `mbist`, from `u_updater.issue_copy[1]` to `u_updater.head_entry[44]`. The other 27 checks pass, among them hold in every mode, clocks, IR drop, slew and load, routing, DRC and LVS, and every own script of the target passes. The run record says how its routed repair came from a later commit than its earlier stages, and why the own scripts after the first were run again by hand.
+The design is **not signed off**. In run `2026-12-25-port-window` sign-off ended in SIGNOFF OPEN with setup at SS the only open item: one endpoint, `u_updater.ctx_old_route[8]`, misses by 1.7 ps in `func`, `capture` and `mbist`. The other 27 checks pass, among them hold in every mode, clocks and port skew, IR drop, slew and load, routing, DRC and LVS, and every own script passes. That run restarted from the routed design of run `2026-12-25-whole-run`, a whole `make signoff` from an empty build folder, because no input of an earlier stage has changed since; the routed repair, finish, hand-off views, sign-off and own scripts were run again on the current flow.
 
-The earlier run `2026-12-24-slot-copies` ended its routed repair at -41.0 ps on 147 endpoints (TNS -1.0 ns), all from the slot ring head. With the useful skew step added since then, the whole run ended with 28 failing endpoints and a TNS of -0.18 ns, but its worst path is a different one, with a long and slow net at its end. A further round on that run's database, with a strong buffer at the driver of each slow net on a failing path, then skew, sizing and hold repair, reached -15.1 ps on three endpoints in a trial (run `2026-12-25-useful-skew-trials`). It is not yet part of the flow.
+The whole run had missed setup by 45.1 ps on 28 endpoints. The routed repair since then has a third round (strong buffers at the drivers of slow nets on failing paths, useful skew to 10 ps of slack, sizing), no longer lets a scan input's hold limit useful skew, keeps every moved clock inside the port skew window, and extracts each round in a process of its own. The run records `2026-12-25-third-round`, `2026-12-25-scan-hold`, `2026-12-25-separate-extraction` and `2026-12-25-port-window` give each step, with a layout fault (47,338 routing markers from an in-session extraction) and a port skew miss (76.5 ps against 58.8) that were found and mended on the way.
 
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-Each row names the run that gave its figure. Bench figures come from the sign-off of run `2026-12-25-whole-run`.
+Each row names the run that gave its figure. Bench figures come from the sign-off of run `2026-12-25-port-window`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -45.1 ps in `func`, `capture` and `mbist` (28 endpoints, TNS -0.18 ns); met in `shift` and at FF | `2026-12-25-whole-run` |
-| hold at FF | no negative slack | met in every mode, 10.0 ps at worst | `2026-12-25-whole-run` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -1.7 ps on one endpoint in `func`, `capture` and `mbist`; met in `shift` and at FF | `2026-12-25-port-window` |
+| hold at FF | no negative slack | met in every mode, 9.6 ps at worst | `2026-12-25-port-window` |
 | retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload` |
 | retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
 | relink rate (not held to a limit) | measured | 25.97 cycles a moved object | bench `test=single` |
 | memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | bench `test=bist` |
-| BIST on the final netlist from the TAP | passes on every macro | the sign-off's gate-level runs of the bench on the final netlist pass, `test=bist` among them | `2026-12-25-whole-run` |
+| BIST on the final netlist from the TAP | passes on every macro | the sign-off's gate-level runs of the bench on the final netlist pass, `test=bist` among them | `2026-12-25-port-window` |
 | macros | 13 at their sizes | 18,115 um2 by their LEF outlines | floorplan |
-| utilization | 53% | 53.7% after detailed placement, 56.3% after routing with the tree, repair and hold buffers | `2026-12-25-whole-run` (`make check-floorplan check-layout`) |
-| SLVT share | at most 32% of cells | 13.8% of 92,626 cells after the routed repair | `2026-12-25-whole-run` (`make check-layout`) |
-| scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; shift simulation passes on every chain | `2026-12-25-whole-run` (`make scan-def scan-sim`) |
-| four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-25-whole-run` (`make xprop-sim`) |
-| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 411.6 ps mean insertion, 70.8 ps skew at SS (244.2 and 51.9 ps at FF); crossing registers 5.0 ps apart at SS, 1.4 ps at FF; clock pin slew 55.0 ps at TT against 60 | `2026-12-25-whole-run` (`make clock-report`, sign-off) |
-| routing | signals on M1 to M7, no overflow, no violation | no global overflow; every detailed route clean; routing, DRC and LVS checks pass | `2026-12-25-whole-run` |
-| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | no pin over a limit at any corner | `2026-12-25-whole-run` |
-| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 87.4 mW: 2.24% on VDD and 2.07% on VSS, so 2.80% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-25-whole-run` |
-| coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches | `2026-12-25-whole-run` |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-25-whole-run` |
-| sign-off | SIGNOFF PASS in all four modes | SIGNOFF OPEN: slack open, 27 checks pass | `2026-12-25-whole-run` |
+| utilization | 53% | 53.7% after detailed placement, 56.3% after routing with the tree, repair and hold buffers | `2026-12-25-port-window` (`make check-floorplan check-layout`) |
+| SLVT share | at most 32% of cells | 13.8% of 92,716 cells after the routed repair | `2026-12-25-port-window` (`make check-layout`) |
+| scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; shift simulation passes on every chain | `2026-12-25-port-window` (`make scan-def scan-sim`) |
+| four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-25-port-window` (`make xprop-sim`) |
+| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 412.2 ps mean insertion, 71.0 ps skew at SS (244.5 and 51.9 ps at FF); crossing registers 4.8 ps apart at SS, 1.5 ps at FF; port registers at most 34.0 ps from the mean at SS in `capture` against 58.8; clock pin slew 55.0 ps at TT against 60 | `2026-12-25-port-window` (`make clock-report`, sign-off) |
+| routing | signals on M1 to M7, no overflow, no violation | no global overflow; every detailed route clean; routing, DRC and LVS checks pass | `2026-12-25-port-window` |
+| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | no pin over a limit at any corner | `2026-12-25-port-window` |
+| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 87.8 mW: 2.24% on VDD and 2.08% on VSS, so 2.80% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-25-port-window` |
+| coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches | `2026-12-25-port-window` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-25-port-window` |
+| sign-off | SIGNOFF PASS in all four modes | SIGNOFF OPEN: slack open (-1.7 ps), 27 checks pass | `2026-12-25-port-window` |
 
 The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them.
 
