@@ -147,6 +147,61 @@ proc swap_failing_to_slvt {} {
   }
 }
 
+# registers by threshold voltage
+# In run 2026-12-25-port-window the last failing path ran from slot_head[2] to ctx_old_route[8] at -1.7 ps after
+# the last routing round, with every logic cell on it already SLVT. A register on a path within the skew margin of
+# failing takes its SLVT twin, which has the same layout, and is swapped back where one of its pins then has less
+# hold than the ECO margin and less than before. On that database the two registers took the path to +6.2 ps and
+# cost 5.1 ps of hold at the launching register's output.
+proc swap_failing_registers_to_slvt {} {
+  global skew_margin_ps eco_hold_margin_ps
+  set db [ord::get_db]
+  # the paths are read before any hold query, which updates the timing under them
+  set points {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $skew_margin_ps] {
+    lappend points [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+  }
+  set registers {}
+  foreach point [lsort -unique $points] {
+    set pin [get_pins -quiet $point]
+    if {![llength $pin]} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem] && ![dict exists $registers $inst]} {
+      set hold inf
+      foreach register_pin [get_pins -of_objects $cell] {
+        set hold [expr {min($hold, [get_property $register_pin slack_min])}]
+      }
+      dict set registers $inst [list $cell [$inst getMaster] [$db findMaster ${stem}SL] $hold]
+    }
+  }
+
+  set swapped 0
+  dict for {inst entry} $registers {
+    lassign $entry cell master twin hold
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+  set restored 0
+  dict for {inst entry} $registers {
+    lassign $entry cell master twin hold
+    if {$twin eq "NULL"} continue
+    set new_hold inf
+    foreach register_pin [get_pins -of_objects $cell] {
+      set new_hold [expr {min($new_hold, [get_property $register_pin slack_min])}]
+    }
+    if {$new_hold < $eco_hold_margin_ps && $new_hold < $hold} {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "eco: [dict size $registers] registers on paths under $skew_margin_ps ps, $swapped swapped to SLVT,\
+    $restored swapped back for hold"
+}
+
 # slew on the extracted wires
 # repair_design estimates each net's wire from its pins, so a routed detour passes it. In run
 # 2026-12-24-routed-balance a NAND2x1 drove 27 fF of detour at 480 ps at sign-off, with the same capacitance in
@@ -512,6 +567,7 @@ route_changes third
 # setup that the rounds left
 extract_routed
 swap_failing_to_slvt
+swap_failing_registers_to_slvt
 report_vt_share
 
 global_connect
