@@ -226,9 +226,9 @@ The plan was reviewed before any design work, against the requirements alone and
    * - IM-16
      - After the routed repair, every failing path began at the updater's slot ring head (-41.0 ps, 147 endpoints, run ``2026-12-24-slot-copies``), while most of the registers that they reached had 200 ps or more of setup slack on their own outputs.
      - moderate
-     - The routed repair swaps threshold voltages first and then delays the clock of each failing capture register off the port paths by tree buffers, as far as its output paths, its data input's hold at FF and the port skew window allow. A third round buffers slow nets on failing paths at their drivers, delays registers within 10 ps of failing and sizes cells.
+     - The routed repair swaps threshold voltages first and then delays the clock of each failing capture register off the port paths by tree buffers, as far as its output paths, its data input's hold at FF and the port skew window allow. A third round buffers slow nets on failing paths at their drivers, delays registers within 10 ps of failing and sizes cells. Last, the registers on paths within 10 ps of failing take their SLVT twins where hold allows.
      - Setup and hold at sign-off.
-     - setup open at -1.7 ps on one endpoint, hold met (run ``2026-12-25-port-window``)
+     - setup met at +6.2 ps, hold at 9.6 ps, on a restart at the repair's last step (run ``2026-12-25-register-vt``); not yet from a whole run
    * - IM-17
      - The repaired database, saved after an extraction in the same session, had lost the router's patches and broke 47,338 routing rules at sign-off, where the router had reported none (run ``2026-12-25-third-round``).
      - serious

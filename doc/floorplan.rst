@@ -355,3 +355,8 @@ and the route of the changed nets. The worst endpoint of run ``2026-12-25-whole-
 that it touches from its pins, so the round is judged only on the extraction that follows, and the threshold
 voltage swap runs once more on that extraction.
 
+The last step swaps registers, which the threshold voltage swap leaves alone. Every register on a path within 10 ps
+of failing takes its SLVT twin, and goes back where one of its pins then has less hold than the 10 ps margin and
+less than before. The twins share the layout, so no wire changes. In run ``2026-12-25-register-vt`` the step swapped
+18 registers and took the last failing path, from the slot ring head to ``ctx_old_route[8]``, from -1.7 to +6.2 ps.
+

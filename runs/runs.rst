@@ -279,3 +279,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 from the router and at sign-off
      - 56.3% by ``make check-layout``
+   * - 2026-12-25-register-vt
+     - the repair's new last step on the port-window run's repaired database, then finish and sign-off; only the stale pending row failed
+     - +6.2
+     - 0
+     - met (9.6 at sign-off)
+     - 0
+     - 0 from the router and at sign-off
+     - 56.3% by ``make check-layout``

@@ -18,8 +18,8 @@ nhr,hold_slack_ns,0.009606
 nhr,max_delays_ns,3.528
 nhr,multicycles,22
 nhr,period_ns,1.176
-nhr,power_mw,87.8025
-nhr,setup_slack_ns,-0.001698
+nhr,power_mw,87.805
+nhr,setup_slack_ns,0.006205
 nhr,synth_cells,78909
 nhr,timed_endpoints,83296
 nhr,wire_length_um,1.14161e+06

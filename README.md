@@ -6,11 +6,11 @@ Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge rout
 
 The picture is drawn from the GDS of run `2026-12-25-port-window`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **not signed off**. In run `2026-12-25-port-window` sign-off ended in SIGNOFF OPEN with setup at SS the only open item: one endpoint, `u_updater.ctx_old_route[8]`, misses by 1.7 ps in `func`, `capture` and `mbist`. The other 27 checks pass, among them hold in every mode, clocks and port skew, IR drop, slew and load, routing, DRC and LVS, and every own script passes. That run restarted from the routed design of run `2026-12-25-whole-run`, a whole `make signoff` from an empty build folder, because no input of an earlier stage has changed since; the routed repair, finish, hand-off views, sign-off and own scripts were run again on the current flow.
+The design is **not signed off**. No whole `make signoff` has yet been run on the current flow. Run `2026-12-25-register-vt` restarted at the last step of the routed repair, on the repaired database of run `2026-12-25-port-window`, and took the one failing endpoint of that run (`u_updater.ctx_old_route[8]`, -1.7 ps) to +6.2 ps by swapping the 18 registers on paths within 10 ps of failing to SLVT. Its sign-off passed every check, with hold at 9.6 ps, except the pending row of that setup miss, which it rejected once nothing failed under it. The row has been removed.
 
-The whole run had missed setup by 45.1 ps on 28 endpoints. The routed repair since then has a third round (strong buffers at the drivers of slow nets on failing paths, useful skew to 10 ps of slack, sizing), no longer lets a scan input's hold limit useful skew, keeps every moved clock inside the port skew window, and extracts each round in a process of its own. The run records `2026-12-25-third-round`, `2026-12-25-scan-hold`, `2026-12-25-separate-extraction` and `2026-12-25-port-window` give each step, with a layout fault (47,338 routing markers from an in-session extraction) and a port skew miss (76.5 ps against 58.8) that were found and mended on the way.
+The repaired database of run `2026-12-25-port-window` came from the routed design of run `2026-12-25-whole-run`, a whole `make signoff` from an empty build folder, with every earlier stage kept by its keys. The whole run had missed setup by 45.1 ps on 28 endpoints. The routed repair since then has a third round (strong buffers at the drivers of slow nets on failing paths, useful skew to 10 ps of slack, sizing), no longer lets a scan input's hold limit useful skew, keeps every moved clock inside the port skew window, extracts each round in a process of its own, and ends with the register swap. The run records `2026-12-25-third-round`, `2026-12-25-scan-hold`, `2026-12-25-separate-extraction`, `2026-12-25-port-window` and `2026-12-25-register-vt` give each step, with a layout fault (47,338 routing markers from an in-session extraction) and a port skew miss (76.5 ps against 58.8) that were found and mended on the way.
 
-`signoff/pending` lists every open item with its figure.
+`signoff/pending` lists every open item with its figure, and is empty at present.
 
 ## Targets and results
 
@@ -18,8 +18,8 @@ Each row names the run that gave its figure. Bench figures come from the sign-of
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | -1.7 ps on one endpoint in `func`, `capture` and `mbist`; met in `shift` and at FF | `2026-12-25-port-window` |
-| hold at FF | no negative slack | met in every mode, 9.6 ps at worst | `2026-12-25-port-window` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | met in every mode, +6.2 ps at worst (`func`, `capture` and `mbist`) | `2026-12-25-register-vt` |
+| hold at FF | no negative slack | met in every mode, 9.6 ps at worst | `2026-12-25-register-vt` |
 | retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload` |
 | retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
 | relink rate (not held to a limit) | measured | 25.97 cycles a moved object | bench `test=single` |
@@ -27,7 +27,7 @@ Each row names the run that gave its figure. Bench figures come from the sign-of
 | BIST on the final netlist from the TAP | passes on every macro | the sign-off's gate-level runs of the bench on the final netlist pass, `test=bist` among them | `2026-12-25-port-window` |
 | macros | 13 at their sizes | 18,115 um2 by their LEF outlines | floorplan |
 | utilization | 53% | 53.7% after detailed placement, 56.3% after routing with the tree, repair and hold buffers | `2026-12-25-port-window` (`make check-floorplan check-layout`) |
-| SLVT share | at most 32% of cells | 13.8% of 92,716 cells after the routed repair | `2026-12-25-port-window` (`make check-layout`) |
+| SLVT share | at most 32% of cells | 13.8% of 92,716 cells after the routed repair | `2026-12-25-register-vt` (`make check-layout`) |
 | scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; shift simulation passes on every chain | `2026-12-25-port-window` (`make scan-def scan-sim`) |
 | four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-25-port-window` (`make xprop-sim`) |
 | clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 412.2 ps mean insertion, 71.0 ps skew at SS (244.5 and 51.9 ps at FF); crossing registers 4.8 ps apart at SS, 1.5 ps at FF; port registers at most 34.0 ps from the mean at SS in `capture` against 58.8; clock pin slew 55.0 ps at TT against 60 | `2026-12-25-port-window` (`make clock-report`, sign-off) |
@@ -36,7 +36,7 @@ Each row names the run that gave its figure. Bench figures come from the sign-of
 | IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 87.8 mW: 2.24% on VDD and 2.08% on VSS, so 2.80% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-25-port-window` |
 | coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches | `2026-12-25-port-window` |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-25-port-window` |
-| sign-off | SIGNOFF PASS in all four modes | SIGNOFF OPEN: slack open (-1.7 ps), 27 checks pass | `2026-12-25-port-window` |
+| sign-off | SIGNOFF PASS in all four modes | SIGNOFF FAIL on the stale pending row of the setup miss alone, 27 checks pass; no whole run yet on this flow | `2026-12-25-register-vt` |
 
 The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them.
 
@@ -53,7 +53,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 | `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make place` | synthesis, floorplan, placement and timing repair |
 | `make signoff` | the whole flow to GDS and the hand-off views from a clean checkout, then the full sign-off run and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation) |
-| `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (a threshold voltage swap on failing paths, clock tree balance scored on the nearly failing paths, slew, load and hold repair on extracted parasitics, buffers at the drivers of nets still over the slew limit, split clock leaves, useful skew that delays the clock of failing capture registers off the port paths, a second slew and hold round on the first round's extraction, a third round with strong buffers at the drivers of slow nets on failing paths, useful skew down to 10 ps of slack, sizing, pin swaps and hold repair, each round routing only the changed nets and each extraction made on a copy of the database by a process of its own, then the swap again), from which the finish stage starts; and a whole run that finishes from the routed design instead |
+| `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (a threshold voltage swap on failing paths, clock tree balance scored on the nearly failing paths, slew, load and hold repair on extracted parasitics, buffers at the drivers of nets still over the slew limit, split clock leaves, useful skew that delays the clock of failing capture registers off the port paths, a second slew and hold round on the first round's extraction, a third round with strong buffers at the drivers of slow nets on failing paths, useful skew down to 10 ps of slack, sizing, pin swaps and hold repair, each round routing only the changed nets and each extraction made on a copy of the database by a process of its own, then the swap again, and last an SLVT swap of the registers on paths within 10 ps of failing), from which the finish stage starts; and a whole run that finishes from the routed design instead |
 | `make views` | the hand-off views in `build/nhr/views/`: GDS, LEF abstract, netlist, SPEF, Liberty for SS and FF (one session a corner) and the SDC of each mode |
 
 `build/` holds every database and report and is not committed. Each stage keeps a key of its inputs' hashes and reruns only when their content changes.
