@@ -222,22 +222,22 @@ The plan was reviewed before any design work, against the requirements alone and
      - moderate
      - The routed repair splits every leaf whose registers read over 66 ps at SS between its buffer and a second one on the same input net, each at the centre of its registers, and repairs hold again once the split is extracted.
      - Clock pin slew at sign-off.
-     - 55.0 ps at worst at TT, four leaves split (run ``2026-12-25-whole-run``)
+     - 55.1 ps at worst at TT, three leaves split (run ``2026-12-25-whole-signoff``)
    * - IM-16
      - After the routed repair, every failing path began at the updater's slot ring head (-41.0 ps, 147 endpoints, run ``2026-12-24-slot-copies``), while most of the registers that they reached had 200 ps or more of setup slack on their own outputs.
      - moderate
      - The routed repair swaps threshold voltages first and then delays the clock of each failing capture register off the port paths by tree buffers, as far as its output paths, its data input's hold at FF and the port skew window allow. A third round buffers slow nets on failing paths at their drivers, delays registers within 10 ps of failing and sizes cells. Last, the registers on paths within 10 ps of failing take their SLVT twins where hold allows.
      - Setup and hold at sign-off.
-     - setup met at +6.2 ps, hold at 9.6 ps, on a restart at the repair's last step (run ``2026-12-25-register-vt``); not yet from a whole run
+     - setup met at +10.9 ps, hold at 8.4 ps, in the whole run of commit ``edb6f04`` (run ``2026-12-25-whole-signoff``, SIGNOFF PASS); +6.2 ps on the earlier restart at the repair's last step (run ``2026-12-25-register-vt``)
    * - IM-17
      - The repaired database, saved after an extraction in the same session, had lost the router's patches and broke 47,338 routing rules at sign-off, where the router had reported none (run ``2026-12-25-third-round``).
      - serious
      - Each extraction of the routed repair runs on a written copy of the database in a process of its own.
      - Routing, DRC and LVS at sign-off.
-     - routing, DRC and LVS pass (run ``2026-12-25-port-window``)
+     - routing, DRC and LVS pass (runs ``2026-12-25-port-window`` and ``2026-12-25-whole-signoff``)
    * - IM-18
      - In capture mode the resets reach 1,895 registers through the synchronizers' bypass and count as port paths, which the functional port test of useful skew does not see. Skew buffers put ``head_entry[44]`` 76.5 ps after the clock's mean against 58.8 (run ``2026-12-25-separate-extraction``).
      - moderate
      - Useful skew keeps every register inside the port skew window around its clock's mean, less 10 ps, at SS and FF.
      - Port skew at sign-off.
-     - 34.0 ps at worst in capture mode (run ``2026-12-25-port-window``)
+     - 48.9 ps at worst in capture mode (run ``2026-12-25-whole-signoff``)

@@ -359,4 +359,5 @@ The last step swaps registers, which the threshold voltage swap leaves alone. Ev
 of failing takes its SLVT twin, and goes back where one of its pins then has less hold than the 10 ps margin and
 less than before. The twins share the layout, so no wire changes. In run ``2026-12-25-register-vt`` the step swapped
 18 registers and took the last failing path, from the slot ring head to ``ctx_old_route[8]``, from -1.7 to +6.2 ps.
+In the whole run ``2026-12-25-whole-signoff`` it swapped 9 registers, and setup ended at +10.9 ps.
 

@@ -367,7 +367,8 @@ is produced only through ``BIST_CTRL.inject``, which flips the comparison of one
 path of each comparator other than those of macros 4 and 12 is not exercised.
 
 Some mutants change no behaviour that the Interface chapter or the Core chapter defines, and no
-check is written for them. Three of them are in the updater and one in the BIST controller.
+check is written for them. Of the general draw, three are in the updater and one in the BIST controller. The
+two that survive the draw over control logic are both in the BIST controller.
 
 - The free-slot hint (``done_hint``) held inactive. The hint lets an entry issue in the cycle in
   which the head slot is sure to leave a full ring. Without it the entry issues one cycle later,
@@ -388,3 +389,12 @@ check is written for them. Three of them are in the updater and one in the BIST 
   inverted. After a core reset the false toggle reaches the compare of the two delayed stages
   while the settled TAP reset is still low, and that flag masks every TAP request in those
   cycles, so no abort is seen.
+- ``abort_toggle_delayed``, the stage after that synchronizer, inverted. Its compare with
+  ``abort_toggle_seen`` still follows every toggle and differs falsely only in the first cycles
+  after a core reset, while ``trst_settled`` is low, so the abort request is masked in the same
+  way.
+- The core reset term held inactive in the clear of ``bist_ce256``. A reset that arrives during
+  the March phase then leaves the enable high for one more cycle, but the state has already
+  returned to idle, so ``bist_sel`` gives the macros to the core. ``rst_n`` is held for at least
+  8 cycles, and the next cycle clears the enable while the compare stages are still in reset, so
+  no read is compared and no macro sees a BIST access.

@@ -287,3 +287,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 from the router and at sign-off
      - 56.3% by ``make check-layout``
+   * - 2026-12-25-whole-signoff
+     - whole ``make signoff`` from an empty build folder on commit ``edb6f04``, SIGNOFF PASS, every own script passed
+     - +10.9
+     - 0
+     - met (8.4 at sign-off)
+     - 0
+     - 0 from the router and at sign-off
+     - 56.4% by ``make check-layout``

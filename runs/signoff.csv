@@ -9,17 +9,17 @@ nhr,bench_single_list_cycles_per_object,1.531
 nhr,bench_walk_swap_latency_cycles,24
 nhr,bench_workload_end_ns,68822
 nhr,bench_workload_start_ns,63944
-nhr,cell_area_um2,11405
+nhr,cell_area_um2,11425.4
 nhr,core_area_um2,52838.5
 nhr,die_area_um2,55684.5
 nhr,excepted_endpoints,5032
 nhr,exceptions,29
-nhr,hold_slack_ns,0.009606
+nhr,hold_slack_ns,0.008365
 nhr,max_delays_ns,3.528
 nhr,multicycles,22
 nhr,period_ns,1.176
-nhr,power_mw,87.805
-nhr,setup_slack_ns,0.006205
+nhr,power_mw,87.6522
+nhr,setup_slack_ns,0.010883
 nhr,synth_cells,78909
 nhr,timed_endpoints,83296
-nhr,wire_length_um,1.14161e+06
+nhr,wire_length_um,1.1402e+06
