@@ -95,3 +95,8 @@ max = 12000
 [[goal]]
 figure = "macro_area_um2"
 min = 18114.0
+
+# outline of the frozen RTL at 53% utilization and 2:1, die 333.72 by 166.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 55690
