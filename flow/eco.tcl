@@ -86,20 +86,14 @@ proc route_changes {round} {
 
   set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc_$round.rpt \
     -drc_report_iter_step 5 -verbose 1]
-  detailed_route {*}$route_args
-  for {set pass 0} {$pass < 3 && [check_antennas -report_file $reports/eco_antennas_$round.rpt]} {incr pass} {
-    repair_antennas -iterations 1
-    detailed_route {*}$route_args
-  }
-  if {![design_is_routed]} {
-    error "nets are left unrouted"
-  }
+  route_with_antenna_repair $route_args $reports/eco_antennas_$round.rpt
 }
 
 # Extraction rewrites every wire of the database in path order and drops the router's patches. Saved after an
-# extraction in the same session, the repaired database of run 2026-12-25-third-round broke 47,338 routing rules at
-# sign-off (M2 to M7 corner spacing, V1 enclosure) where the route had none, so a copy is extracted by a process of
-# its own.
+# extraction in the same session, the repaired database of run 2026-12-25-third-round broke routing rules at sign-off
+# where the router had reported none. By sign-off's routing check they were 32,875 minimum-area markers on M2 to M6,
+# 14,441 corner spacings on M2 to M7 and 23 end-of-line and metal spacings. In its sampled windows the DRC deck
+# read them mostly as V1 enclosures by M2 and M3 corner spacings. So a copy is extracted by a process of its own.
 proc extract_routed {} {
   global build
   set ::env(EXTRACT_DB) $build/eco_extract.odb
@@ -202,12 +196,32 @@ proc swap_failing_registers_to_slvt {} {
     $restored swapped back for hold"
 }
 
+# A buffer at the driver of each net of a dict {name net}, in the dict's order, named PREFIX_0, PREFIX_1 and on.
+# A net driven by a port or by a tree buffer is left as it is. Returns the number of buffers.
+proc buffer_at_drivers {nets buffer_cell prefix} {
+  global clock_buffer
+  set count 0
+  dict for {name net} $nets {
+    set driver NULL
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $clock_buffer} continue
+    lassign [pin_location $driver] x y
+    insert_buffer -net $net -buffer_cell $buffer_cell -buffer_name ${prefix}_$count \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  return $count
+}
+
 # slew on the extracted wires
 # repair_design estimates each net's wire from its pins, so a routed detour passes it. In run
 # 2026-12-24-routed-balance a NAND2x1 drove 27 fF of detour at 480 ps at sign-off, with the same capacitance in
 # the flow's own extraction. A net that is still over a slew limit gets a strong buffer at its driver.
 proc buffer_slow_nets {round} {
-  global clock_buffer
   set slew_buffer BUFx6f_ASAP7_75t_L
   sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
   set slow_nets {}
@@ -224,20 +238,7 @@ proc buffer_slow_nets {round} {
     set net [get_nets -of_objects $found]
     dict set slow_nets [get_full_name $net] $net
   }
-  set count 0
-  dict for {name net} $slow_nets {
-    set driver NULL
-    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $clock_buffer} continue
-    lassign [pin_location $driver] x y
-    insert_buffer -net $net -buffer_cell $slew_buffer -buffer_name eco_slew_${round}_$count \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr count
-  }
+  set count [buffer_at_drivers $slow_nets $slew_buffer eco_slew_$round]
   puts "eco: round $round, [dict size $slow_nets] nets over a slew limit, $count buffered at the driver"
 }
 
@@ -379,7 +380,6 @@ proc delay_failing_registers {round slack_limit} {
 # at 196 ps of slew. Such a net is within its limit, so the slew repair leaves it, and the resizer's sizing keeps
 # its wire. A net on a failing path whose load pin reads more than 150 ps gets a strong SLVT buffer at its driver.
 proc buffer_failing_slow_nets {round} {
-  global clock_buffer
   set drive_buffer BUFx6f_ASAP7_75t_SL
   set slow_slew_ps 150.0
   set pins {}
@@ -397,20 +397,7 @@ proc buffer_failing_slow_nets {round} {
       dict set slow_nets [get_full_name $net] $net
     }
   }
-  set count 0
-  dict for {name net} $slow_nets {
-    set driver NULL
-    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $clock_buffer} continue
-    lassign [pin_location $driver] x y
-    insert_buffer -net $net -buffer_cell $drive_buffer -buffer_name eco_drive_${round}_$count \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr count
-  }
+  set count [buffer_at_drivers $slow_nets $drive_buffer eco_drive_$round]
   puts "eco: round $round, [dict size $slow_nets] slow nets on failing paths, $count buffered at the driver"
 }
 

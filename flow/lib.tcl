@@ -131,6 +131,19 @@ proc set_padding {} {
   set_placement_padding -global -left 1 -right 1
 }
 
+# Detailed route, then up to three antenna repairs, each followed by another detailed route. The routing stage
+# and each round of the routed repair route this way.
+proc route_with_antenna_repair {route_args antenna_report} {
+  detailed_route {*}$route_args
+  for {set pass 0} {$pass < 3 && [check_antennas -report_file $antenna_report]} {incr pass} {
+    repair_antennas -iterations 1
+    detailed_route {*}$route_args
+  }
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+}
+
 proc save_stage {name} {
   write_db [file join $::env(BUILD_DIR) $name.odb]
 }

@@ -10,17 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # a marker report every five rounds shows where a slow route is stuck
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
   -verbose 1]
-detailed_route {*}$route_args
-
-# antennas, with one more route for each repair
-for {set round 0} {$round < 3 && [check_antennas -report_file $reports/route_antennas.rpt]} {incr round} {
-  repair_antennas -iterations 1
-  detailed_route {*}$route_args
-}
-
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
+route_with_antenna_repair $route_args $reports/route_antennas.rpt
 save_stage route
 
 # parasitics for the routed repair, extracted after the save
