@@ -1906,8 +1906,11 @@ module nhr_tb;
     end
     if (through_tap) begin
       tap_bist_status(tap_status);
+      $display("%s: TAP BIST_STATUS running %0d done %0d pass %0d", what, tap_status[0], tap_status[1], tap_status[2]);
       check(tap_status[2:0] == 3'b110, $sformatf("%s: TAP BIST status %b, expected done and pass", what, tap_status[2:0]));
       for (int k = 0; k < 13; k++) begin
+        $display("%s: TAP BIST_STATUS macro %0d fail %0d first failing row %0d", what, k, tap_status[3 + 9 * k],
+                 tap_status[4 + 9 * k +: 8]);
         check(!tap_status[3 + 9 * k], $sformatf("%s: TAP shows macro %0d failing", what, k));
         check(tap_status[4 + 9 * k +: 8] == 8'd0, $sformatf("%s: TAP shows row %0d for passing macro %0d", what,
                                                              tap_status[4 + 9 * k +: 8], k));
@@ -2083,6 +2086,7 @@ module nhr_tb;
     // from the TAP on an idle tracker; aresetn alone leaves the run going
     tap_bist_command(2'b01);
     start = tap_update_cycle;
+    $display("BIST from the TAP: Update-DR of BIST_CTRL with start set at cycle %0d", start);
     do begin
       reg_read(REG_BIST_STATUS, status);
     end while (!status[0] && cycle < start + 1000);
