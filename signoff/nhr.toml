@@ -4,6 +4,11 @@ related_clocks = [["clk", "aclk"]]
 
 [vars]
 stages = "build/nhr"
+# the power workload; -D workload=test=workload -D workload_from=workload_start_ns -D workload_to=workload_end_ns
+# measures the full-table change instead
+workload = "test=bist"
+workload_from = "bist_start_ns"
+workload_to = "bist_end_ns"
 
 [files]
 synth = "$stages/synth.v"
@@ -130,9 +135,9 @@ load_ff = 10
 [power]
 # The all-macro BIST run draws more than the full-table change (86.8 against 82.1 mW, run 2026-12-23-full-pass),
 # so it is the workload, from the run's start to its done flag.
-workload = "test=bist"
-from_ns = "bist_start_ns"
-to_ns = "bist_end_ns"
+workload = "$workload"
+from_ns = "$workload_from"
+to_ns = "$workload_to"
 # written by scripts/bump_sources.py from the bumps.csv of flow/nhr/pdn.tcl
 sources.VDD = [["M9", 37.693, 27.430], ["M9", 37.693, 31.430], ["M9", 37.693, 35.430], ["M9", 37.693, 39.430], ["M9", 43.249, 27.430], ["M9", 43.249, 31.430], ["M9", 43.249, 35.430], ["M9", 43.249, 39.430], ["M9", 48.805, 27.430], ["M9", 48.805, 31.430], ["M9", 48.805, 35.430], ["M9", 48.805, 39.430], ["M9", 37.693, 127.430], ["M9", 37.693, 131.430], ["M9", 37.693, 135.430], ["M9", 37.693, 139.430], ["M9", 43.249, 127.430], ["M9", 43.249, 131.430], ["M9", 43.249, 135.430], ["M9", 43.249, 139.430], ["M9", 48.805, 127.430], ["M9", 48.805, 131.430], ["M9", 48.805, 135.430], ["M9", 48.805, 139.430], ["M9", 87.697, 77.430], ["M9", 87.697, 81.430], ["M9", 87.697, 85.430], ["M9", 87.697, 89.430], ["M9", 93.253, 77.430], ["M9", 93.253, 81.430], ["M9", 93.253, 85.430], ["M9", 93.253, 89.430], ["M9", 98.809, 77.430], ["M9", 98.809, 81.430], ["M9", 98.809, 85.430], ["M9", 98.809, 89.430], ["M9", 137.701, 27.430], ["M9", 137.701, 31.430], ["M9", 137.701, 35.430], ["M9", 137.701, 39.430], ["M9", 143.257, 27.430], ["M9", 143.257, 31.430], ["M9", 143.257, 35.430], ["M9", 143.257, 39.430], ["M9", 148.813, 27.430], ["M9", 148.813, 31.430], ["M9", 148.813, 35.430], ["M9", 148.813, 39.430], ["M9", 137.701, 127.430], ["M9", 137.701, 131.430], ["M9", 137.701, 135.430], ["M9", 137.701, 139.430], ["M9", 143.257, 127.430], ["M9", 143.257, 131.430], ["M9", 143.257, 135.430], ["M9", 143.257, 139.430], ["M9", 148.813, 127.430], ["M9", 148.813, 131.430], ["M9", 148.813, 135.430], ["M9", 148.813, 139.430], ["M9", 187.705, 77.430], ["M9", 187.705, 81.430], ["M9", 187.705, 85.430], ["M9", 187.705, 89.430], ["M9", 193.261, 77.430], ["M9", 193.261, 81.430], ["M9", 193.261, 85.430], ["M9", 193.261, 89.430], ["M9", 198.817, 77.430], ["M9", 198.817, 81.430], ["M9", 198.817, 85.430], ["M9", 198.817, 89.430], ["M9", 237.709, 27.430], ["M9", 237.709, 31.430], ["M9", 237.709, 35.430], ["M9", 237.709, 39.430], ["M9", 243.265, 27.430], ["M9", 243.265, 31.430], ["M9", 243.265, 35.430], ["M9", 243.265, 39.430], ["M9", 248.821, 27.430], ["M9", 248.821, 31.430], ["M9", 248.821, 35.430], ["M9", 248.821, 39.430], ["M9", 237.709, 127.430], ["M9", 237.709, 131.430], ["M9", 237.709, 135.430], ["M9", 237.709, 139.430], ["M9", 243.265, 127.430], ["M9", 243.265, 131.430], ["M9", 243.265, 135.430], ["M9", 243.265, 139.430], ["M9", 248.821, 127.430], ["M9", 248.821, 131.430], ["M9", 248.821, 135.430], ["M9", 248.821, 139.430], ["M9", 287.713, 77.430], ["M9", 287.713, 81.430], ["M9", 287.713, 85.430], ["M9", 287.713, 89.430], ["M9", 293.269, 77.430], ["M9", 293.269, 81.430], ["M9", 293.269, 85.430], ["M9", 293.269, 89.430], ["M9", 298.825, 77.430], ["M9", 298.825, 81.430], ["M9", 298.825, 85.430], ["M9", 298.825, 89.430]]
 sources.VSS = [["M9", 34.915, 77.430], ["M9", 34.915, 81.430], ["M9", 34.915, 85.430], ["M9", 34.915, 89.430], ["M9", 40.471, 77.430], ["M9", 40.471, 81.430], ["M9", 40.471, 85.430], ["M9", 40.471, 89.430], ["M9", 46.027, 77.430], ["M9", 46.027, 81.430], ["M9", 46.027, 85.430], ["M9", 46.027, 89.430], ["M9", 84.919, 27.430], ["M9", 84.919, 31.430], ["M9", 84.919, 35.430], ["M9", 84.919, 39.430], ["M9", 90.475, 27.430], ["M9", 90.475, 31.430], ["M9", 90.475, 35.430], ["M9", 90.475, 39.430], ["M9", 96.031, 27.430], ["M9", 96.031, 31.430], ["M9", 96.031, 35.430], ["M9", 96.031, 39.430], ["M9", 84.919, 127.430], ["M9", 84.919, 131.430], ["M9", 84.919, 135.430], ["M9", 84.919, 139.430], ["M9", 90.475, 127.430], ["M9", 90.475, 131.430], ["M9", 90.475, 135.430], ["M9", 90.475, 139.430], ["M9", 96.031, 127.430], ["M9", 96.031, 131.430], ["M9", 96.031, 135.430], ["M9", 96.031, 139.430], ["M9", 134.923, 77.430], ["M9", 134.923, 81.430], ["M9", 134.923, 85.430], ["M9", 134.923, 89.430], ["M9", 140.479, 77.430], ["M9", 140.479, 81.430], ["M9", 140.479, 85.430], ["M9", 140.479, 89.430], ["M9", 146.035, 77.430], ["M9", 146.035, 81.430], ["M9", 146.035, 85.430], ["M9", 146.035, 89.430], ["M9", 184.927, 27.430], ["M9", 184.927, 31.430], ["M9", 184.927, 35.430], ["M9", 184.927, 39.430], ["M9", 190.483, 27.430], ["M9", 190.483, 31.430], ["M9", 190.483, 35.430], ["M9", 190.483, 39.430], ["M9", 196.039, 27.430], ["M9", 196.039, 31.430], ["M9", 196.039, 35.430], ["M9", 196.039, 39.430], ["M9", 184.927, 127.430], ["M9", 184.927, 131.430], ["M9", 184.927, 135.430], ["M9", 184.927, 139.430], ["M9", 190.483, 127.430], ["M9", 190.483, 131.430], ["M9", 190.483, 135.430], ["M9", 190.483, 139.430], ["M9", 196.039, 127.430], ["M9", 196.039, 131.430], ["M9", 196.039, 135.430], ["M9", 196.039, 139.430], ["M9", 234.931, 77.430], ["M9", 234.931, 81.430], ["M9", 234.931, 85.430], ["M9", 234.931, 89.430], ["M9", 240.487, 77.430], ["M9", 240.487, 81.430], ["M9", 240.487, 85.430], ["M9", 240.487, 89.430], ["M9", 246.043, 77.430], ["M9", 246.043, 81.430], ["M9", 246.043, 85.430], ["M9", 246.043, 89.430], ["M9", 284.935, 27.430], ["M9", 284.935, 31.430], ["M9", 284.935, 35.430], ["M9", 284.935, 39.430], ["M9", 290.491, 27.430], ["M9", 290.491, 31.430], ["M9", 290.491, 35.430], ["M9", 290.491, 39.430], ["M9", 296.047, 27.430], ["M9", 296.047, 31.430], ["M9", 296.047, 35.430], ["M9", 296.047, 39.430], ["M9", 284.935, 127.430], ["M9", 284.935, 131.430], ["M9", 284.935, 135.430], ["M9", 284.935, 139.430], ["M9", 290.491, 127.430], ["M9", 290.491, 131.430], ["M9", 290.491, 135.430], ["M9", 290.491, 139.430], ["M9", 296.047, 127.430], ["M9", 296.047, 131.430], ["M9", 296.047, 135.430], ["M9", 296.047, 139.430]]
