@@ -75,7 +75,7 @@ violations and reached none in its 22nd round::
    [INFO DRT-0199]   Number of violations = 1509.
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0198] Complete detail routing.
-   stream: /var/cache/nhr-build/nhr/final.gds, 0 faults
+   stream: .../nhr/final.gds, 0 faults
 
 Setup lost 430 ps between the clock tree stage and global route. The worst path there ran from the head slot's
 object word through the execute decision into the updater's slot shift, whose enable reaches about 800
