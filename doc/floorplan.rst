@@ -6,7 +6,7 @@ The block is a flat 2:1 rectangle with its long edge north. The two wide buses e
 Outline
 -------
 
-The outline is derived from the first synthesis of the full design at the slow corner (ASAP7 SS, 0.63 V, 100 C).
+The outline is derived from the first synthesis of the full design, at 1,024 objects and the slow corner (ASAP7 SS, 0.63 V, 100 C), whose 83,793 cells were placed and repaired in run ``2026-12-22-repair-unbounded``. The scan, tap and repair rows are estimates of the derivation.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The outline is derived from the first synthesis of the full design at the slow c
    * - core area at 53% utilization
      - 54,451 um2
 
-A 2:1 core of that area is 330.0 by 165.0. Rounded to whole rows (0.27) and to an even number of sites (0.054), the core is 329.94 by 164.97 (611 rows). Utilization counts standard cells, taps and macros over the core. The die adds 4.32 on the east and west sides and 2.16 on the north and south sides, so it stays 2:1 at 338.58 by 169.29. After detailed placement of that first pass, at 1,024 objects, the utilization was 52.9%. With ``NUM_OBJECTS`` at 768 the same core held 51.4% after detailed placement, so its area was scaled by 51.4/53 to 325.08 by 162.54 (602 rows, 6,020 sites), with the die at 333.72 by 166.86. The core is fixed from here on.
+A 2:1 core of that area is 330.0 by 165.0. Rounded to whole rows (0.27) and to an even number of sites (0.054), the core is 329.94 by 164.97 (611 rows). Utilization counts standard cells, taps and macros over the core. The die adds 4.32 on the east and west sides and 2.16 on the north and south sides, so it stays 2:1 at 338.58 by 169.29. After detailed placement of that first pass, at 1,024 objects, the utilization was 52.9% (run ``2026-12-22-ci-768``). With ``NUM_OBJECTS`` at 768 the same core held 51.4% after detailed placement (run ``2026-12-23-outline-768``), so its area was scaled by 51.4/53 to 325.08 by 162.54 (602 rows, 6,020 sites), with the die at 333.72 by 166.86. The core is fixed from here on. The frozen RTL fills it to 53.7% after detailed placement and 56.4% after routing (run ``2026-12-25-whole-signoff``).
 
 Macro placement
 ---------------
@@ -148,7 +148,7 @@ Power grid
 
 Signals use M2 to M7, and M8 and M9 carry only the supplies. The bumps form a 6 by 3 array on a 50 pitch, centred on the die, with VDD and VSS alternating in a checkerboard. Nine strap pairs fit a bump pitch, so each bump sits between a VDD and a VSS strap and its 16 um pad covers three M9 straps of its own net. The flow writes four feed points along the pad on each of these straps to ``bumps.csv`` for the drop analysis. M8 ends one M6 pitch below the core's top edge, so the M7 straps keep their length.
 
-With strap pairs under the bump rows and columns alone, the all-macro BIST dropped 6.44% on VDD, because each bump fed a single strap of 0.25 ohm/um and the current spread along it at about 1 mV a micrometre. With the straps over the whole core it drops 2.30% on VDD and 2.18% on VSS (run ``2026-12-23-grid-straps``). Of the 16.1 mV at the worst cell, about 9.5 mV arises in M5 and below, in the two south channels beside the trie macros (x 97 to 105 and 142 to 150), which are 8 wide and get a single M5 strap of each net. Each macro has a grid of its own that joins its M4 supply rails to the M5 straps passing over it. The M6 to M7 and M8 to M9 via arrays use a cut pitch of 0.078 and 0.114, because the tool's default arrays break the kit's cut spacing there.
+With strap pairs under the bump rows and columns alone, the all-macro BIST dropped 6.44% on VDD (run ``2026-12-23-full-pass``), because each bump fed a single strap of 0.25 ohm/um and the current spread along it at about 1 mV a micrometre. With the straps over the whole core it dropped 2.30% on VDD and 2.18% on VSS (run ``2026-12-23-grid-straps``), and the signed-off layout drops 2.21% on VDD and 2.08% on VSS at 87.7 mW (run ``2026-12-25-whole-signoff``). Of the 16.1 mV at the worst cell in run ``2026-12-23-grid-straps``, about 9.5 mV arose in M5 and below, in the two south channels beside the trie macros (x 97 to 105 and 142 to 150), which are 8 wide and get a single M5 strap of each net. Each macro has a grid of its own that joins its M4 supply rails to the M5 straps passing over it. The M6 to M7 and M8 to M9 via arrays use a cut pitch of 0.078 and 0.114, because the tool's default arrays break the kit's cut spacing there.
 
 Constraints at the ports
 ------------------------
@@ -179,9 +179,10 @@ Design repair at global route keeps a margin of 25% on slew and 15% on load, bec
 to the global router's estimate.
 
 At global route, setup and hold are repaired, the repaired cells are legalized and their nets routed again, and
-then setup and hold are repaired once more on the new estimate. Legalizing and routing the first round's cells
-took setup from -10.5 to -84.7 ps (run ``2026-12-24-head-entry``). The second round starts from that state and
-ended at 0.5 ps with 118 endpoints to repair (run ``2026-12-24-slot-copies``).
+then setup and hold are repaired once more on the new estimate. Legalizing and routing the first round's cells took
+setup from -10.5 to -84.7 ps (run ``2026-12-24-head-entry``). The second round starts from that state and ended at
+0.5 ps with 118 endpoints to repair (run ``2026-12-24-slot-copies``). In run ``2026-12-25-whole-signoff`` the stage
+ended with setup and hold met.
 
 Clock tree
 ----------
@@ -193,17 +194,17 @@ the tree builder would give them a tree of their own that clocks them ahead of t
 macro pin joins the leaf net of the nearest register that was on the macro's own ``clk`` net before the tree,
 so no macro is clocked from behind a clock gate.
 
-The tree builder places its branch buffers on a regular grid and then legalizes every buffer that falls on a
-macro to the macro's nearest edge, which is often the side away from the branch's loads. Such a buffer drives up
-to 16 leaf buffers over 100 to 150 um of wire, and on routed parasitics the far end of that net was clocked up to
-160 ps late. After the tree is built, every tree buffer more than 10 um from the centre of its loads is moved to
-that centre, from the leaves up to the root, so the long wire lands on the parent's net, where it has a single
-load.
+The tree builder places its branch buffers on a regular grid and then legalizes every buffer that falls on a macro
+to the macro's nearest edge, which is often the side away from the branch's loads. Such a buffer drives up to 16
+leaf buffers over 100 to 150 um of wire, and in the global route of run ``2026-12-23-frozen-full`` a leaf buffer at
+the far end of such a net was clocked 157 ps after its driver. After the tree is built, every tree buffer more than
+10 um from the centre of its loads is moved to that centre, from the leaves up to the root, so the long wire lands
+on the parent's net, where it has a single load.
 
-The tree builder then leaves the two halves of the ``clk`` register tree 15 to 25 ps apart in mean latency,
-while the subtrees within each half agree to a few ps. At the root and at the two branch points below it, a
-subtree whose registers are clocked earlier than its sibling's by more than half a buffer delay (10 ps) gets
-tree buffers at its root, one for each 20 ps. Deeper branch points are left as built.
+The tree builder then leaves the two halves of the ``clk`` register tree apart in mean latency (381.0 against 364.8
+ps in run ``2026-12-24-select-copies``), while the subtrees within each half agree within 1 ps. At the root and at
+the two branch points below it, a subtree whose registers are clocked earlier than its sibling's by more than half
+a buffer delay (10 ps) gets tree buffers at its root, one for each 20 ps. Deeper branch points are left as built.
 
 ``clk`` and ``aclk`` are timed together, so the mean clock latency at the registers on paths between them must
 match. The ``aclk`` tree has three levels against seven for ``clk``, so buffers are added at the ``aclk`` root
@@ -214,15 +215,15 @@ the measured mean arrival, and setup and hold are repaired.
    :header-rows: 1
 
    * - clock
-     - sinks at 1,024 objects
+     - sinks in run ``2026-12-25-whole-signoff``
      - levels
      - balance
    * - ``clk``
-     - 9,095 registers and 13 macros
+     - 8,934 registers and 13 macros
      - 7
      - the reference
    * - ``aclk``
-     - 110 registers
+     - 111 registers
      - 3, after the root buffers
      - crossing registers within 10 ps of ``clk``'s at SS
    * - ``tck``
@@ -230,14 +231,19 @@ the measured mean arrival, and setup and hold are repaired.
      - 2
      - asynchronous, not balanced
 
+After the routed repair of run ``2026-12-25-whole-signoff`` the crossing registers are 8.7 ps apart at SS and
+18.4 ps at FF.
+
 Routing
 -------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. The macros block M1 to M4 over their whole area, so every
 horizontal route that crosses the middle or the south band uses M6. A trial global route with capacity reductions
-of 0.2 to 0.45 on every layer overflowed 1,624 times, almost all on M6 and M4 over object bank 1 and the trie
-levels below it. With the horizontal layers given nearly all their tracks the overflow fell to 145 after five
-rounds, and the full global route ended with none after ten extra rounds, at 28% of the tracks in use.
+of 0.2 to 0.45 on every layer overflowed 1,624 times (run ``2026-12-22-cts-trial``), almost all on M6 and M4 over
+object bank 1 and the trie levels below it. With the horizontal layers given nearly all their tracks the overflow
+fell to 145 after five rounds, and the full global route ended with none after ten extra rounds, at 28% of the
+tracks in use (run ``2026-12-22-flow-to-route``). In run ``2026-12-25-whole-signoff`` it ended with no overflow at
+27% of the tracks, every layer under 42%.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +272,8 @@ rounds, and the full global route ended with none after ten extra rounds, at 28%
 
 Each run of 16 neighbours along a scan chain gets its own BUFx4 on the scan enable, placed at the run's centre
 when the chains are stitched. Repair had given one buffer up to 88 scan enable pins of about 1 fF each, spread
-over 20 um, and on routed wires the far pins saw up to 491 ps of slew against the limit of 320 ps.
+over 20 um, and on routed wires the far pins saw up to 491 ps of slew against the limit of 320 ps (run
+``2026-12-24-routed-eco-trials``).
 
 Cells with a pin on 70% or more of their tracks (AO33*, OA33*, AND4x1, AND5x1, OR4x1, OR5x1 and AO32x1) are kept
 out of synthesis and repair. The work queue's depth read at dequeue packed OA33x2 and AND4x1 cells into one window
@@ -320,16 +327,16 @@ tree whose registers read over 66 ps at SS is split. The registers on the side o
 them move to a second BUFx12 on the same input net at their centre, and the first buffer moves to the centre of
 the rest. The one leaf over the limit in that run drove registers 72 um to either side.
 
-The nets that this round makes carry no extracted wire while it repairs hold. In a trial, a split leaf then
-missed hold by 28 ps once routed. So the stage extracts the routed round, repairs slew and hold again on the
-extraction, and routes that second round's cells the same way.
+The nets that this round makes carry no extracted wire while it repairs hold. In the trial ahead of run
+``2026-12-24-head-entry`` a split leaf then missed hold by 28.5 ps once routed. So the stage extracts the routed
+round, repairs slew and hold again on the extraction, and routes that second round's cells the same way.
 
 The stage first swaps every LVT or RVT logic cell on a failing path to its SLVT twin, in up to four rounds, and
 repeats the swap on the final extraction. The kit's three threshold voltages share each cell's
-layout apart from the implant layers, so the swap touches no wire. Made before the detailed route, it left the
-router's first round with 10,741 violations against 1,481. On the route of run ``2026-12-24-copies-balance`` the
-swap took setup from -71.2 to -60.4 ps (TNS -31.9 to -12.4 ns) with hold unchanged (run
-``2026-12-24-routed-eco-trials``).
+layout apart from the implant layers, so the swap touches no wire. In run ``2026-12-24-routed-eco-trials`` the swap,
+made before the detailed route, left the router's first round with 10,741 violations against 1,481. Made after it,
+on the route of run ``2026-12-24-copies-balance``, it took setup from -71.2 to -60.4 ps (TNS -31.9 to -12.4 ns) with
+hold unchanged.
 
 The paths that the swap leaves are mended by useful skew, planned on the swapped design together with the first
 round. In run ``2026-12-24-slot-copies`` every path that still failed began at the updater's slot ring head, and
