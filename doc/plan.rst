@@ -3,7 +3,7 @@ Plan
 
 Lahtiro-NHR keeps up to 768 next-hop objects (``NUM_OBJECTS``), each linked into the dependents list of the route that resolves it. When the FIB update engine reports a route change, a walker follows that route's list and marks every dependent once in a pending bitmap. A resolver takes the marked objects in index order, looks each one up again in an IPv4 trie and reads the resulting route. Where the route or adjacency differs from the object's stored copy, the object is written and a swap word is sent to the forwarding pipeline. An object that carries a recursive route passes the change on to that route, which is walked in turn, to a depth of four.
 
-The block is one flat level, `nhr`, in ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C. It contains 13 SRAM macros and about 50,000 placed cells. A hierarchy was not chosen because, at this size, it would add views, budgets and flat timing work without shortening any run enough to pay for it.
+The block is one flat level, `nhr`, in ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C. It contains 13 SRAM macros and, by the plan's estimate, about 50,000 placed cells. After the routed repair of run ``2026-12-25-whole-signoff`` it holds 93,050 cells. A hierarchy was not chosen because, at this size, it would add views, budgets and flat timing work without shortening any run enough to pay for it.
 
 What is seen at the ports and registers, and every word layout, is given in the chapter Interface. This chapter gives the design, its budgets and the reasons for its sizes.
 
@@ -151,7 +151,7 @@ Timing plan
 
 The period is 1.176 ns at SS, 0.63 V, 100 C, with 35 ps of setup and 8 ps of hold uncertainty. The fakeram views are typical only (0.7 V, 25 C), so they carry a 10% derate. Their clock-to-output of 0.218 ns becomes 0.240 ns and their setup of 0.050 ns becomes 0.055 ns. Cells and nets carry the 5% OCV derate.
 
-The budgets below use planning figures from the kit's SS Liberty. For ``SDFHx1`` (RVT) the clock-to-output is about 0.09 ns and the setup about 0.04 ns at 20 ps slew and light load, so 0.10 ns and 0.04 ns are used. A gate level is taken as 0.06 ns (``NAND2xp5`` 0.04 ns and ``AO22x1`` 0.07 ns at 20 ps slew and 5.8 fF). A buffered route on M4 to M7 is taken as 0.10 ns per 100 um, and 0.03 ns is kept for skew between launch and capture. The distances are those of the floorplan bands and are estimates until placement. The planned figure is the sum of the gate levels and the wire, times 1.05 for the derate, plus the skew allowance. Every figure in the last two columns is a planned estimate until the placed timing run replaces it.
+The budgets below use planning figures from the kit's SS Liberty. For ``SDFHx1`` (RVT) the clock-to-output is about 0.09 ns and the setup about 0.04 ns at 20 ps slew and light load, so 0.10 ns and 0.04 ns are used. A gate level is taken as 0.06 ns (``NAND2xp5`` 0.04 ns and ``AO22x1`` 0.07 ns at 20 ps slew and 5.8 fF). A buffered route on M4 to M7 is taken as 0.10 ns per 100 um, and 0.03 ns is kept for skew between launch and capture. The distances are those of the floorplan bands and are estimates until placement. The planned figure is the sum of the gate levels and the wire, times 1.05 for the derate, plus the skew allowance. Every figure in the last two columns is the plan's estimate. After routing, run ``2026-12-25-whole-signoff`` meets setup at +10.9 ps at SS.
 
 The time left for logic and wire, after uncertainty and the end points, is:
 
@@ -351,9 +351,9 @@ The units' own loads in change A are:
 
 In change B the two lanes can deliver one object a cycle, twice the rate needed, so the walker can lose half its bank requests to the resolver and updater and still keep up.
 
-Start-up takes about 25 cycles before the first swap: 2 in the event input, 3 for the updater's read and write of the route, 1 to start the walk, 2 for the route word, 2 for the first object, 1 for the mark, 2 in the find-first-set and 12 from dequeue to swap. The planned estimate is therefore about 1.05 cycles an object when the resolver sets the pace. The bench prints ``FIGURE cycles_per_object`` for change A, which is its workload run, and ``FIGURE single_list_cycles_per_object`` for change B. Both are held to 2.0.
+Start-up takes about 25 cycles before the first swap: 2 in the event input, 3 for the updater's read and write of the route, 1 to start the walk, 2 for the route word, 2 for the first object, 1 for the mark, 2 in the find-first-set and 12 from dequeue to swap. The plan's estimate is therefore about 1.05 cycles an object when the resolver sets the pace. The bench prints ``FIGURE cycles_per_object`` for change A, which is its workload run, and ``FIGURE single_list_cycles_per_object`` for change B. Both are held to 2.0, and the bench of run ``2026-12-25-whole-signoff`` measured 1.79 and 1.531 at 768 objects.
 
-A change in which every object moves is not held to that limit. Each move reads the object, rewrites its old neighbours and the new list's old head, and writes the object, which with the resolver's two reads makes about ten object bank accesses. That is 2,560 accesses for each object bank, or at least 2.5 cycles an object before the relinks wait for walks. Its rate is measured by the bench and reported, not held.
+A change in which every object moves is not held to that limit. Each move reads the object, rewrites its old neighbours and the new list's old head, and writes the object, which with the resolver's two reads makes about ten object bank accesses. That is 2,560 accesses for each object bank, or at least 2.5 cycles an object before the relinks wait for walks. Its rate is measured by the bench and reported, not held (25.97 cycles a moved object in run ``2026-12-25-whole-signoff``).
 
 Clocks, resets and modes
 ------------------------
@@ -406,7 +406,7 @@ Test
 
 Scan uses 16 chains stitched in placement order, with lengths within five flip-flops of each other. A lockup latch is placed wherever a chain passes between the ``clk`` and ``aclk`` trees. It is transparent while the launching clock is low, so the next domain's clock can arrive up to half a shift period late without a hold failure. The TAP and the reset synchronizers stay off the chains, and no chain ends on a synchronizer's first stage. ``SDFHx1`` has only QN, so data inverts at every stage and the scan-chain definition records the inversion of each cell. The macros are not on the chains and are covered by the BIST.
 
-The BIST runs March C- on all 13 macros at once at 850 MHz, once with a solid background and once with a checkerboard (bits alternating, inverted on odd rows). March C- has six elements, w0, r0 w1, r1 w0, r0 w1, r1 w0 and r0, which is 10 operations per address. A single-port macro takes one operation a cycle, so one background costs 10N cycles and both cost 20N. The 256-deep macros set the length at 5,120 cycles, and the 64-deep macros take part only at addresses below 64. About 30 cycles are added for the element changes, the last comparisons and the result registers, which gives about 5,200 cycles against the limit of 12,000. A start during a full-table change also waits for the drain, which the throughput limit bounds to about 2,100 cycles, so the run still ends below 7,400 cycles. These are planned figures until the bench's BIST run prints ``FIGURE mbist_cycles``.
+The BIST runs March C- on all 13 macros at once at 850 MHz, once with a solid background and once with a checkerboard (bits alternating, inverted on odd rows). March C- has six elements, w0, r0 w1, r1 w0, r0 w1, r1 w0 and r0, which is 10 operations per address. A single-port macro takes one operation a cycle, so one background costs 10N cycles and both cost 20N. The 256-deep macros set the length at 5,120 cycles, and the 64-deep macros take part only at addresses below 64. About 30 cycles are added for the element changes, the last comparisons and the result registers, which gives about 5,200 cycles against the limit of 12,000. A start during a full-table change also waits for the drain, which the throughput limit bounds to about 2,100 cycles, so the run still ends below 7,400 cycles. These are the plan's figures. The bench's BIST run measured 5,152 cycles (``mbist_cycles``, run ``2026-12-25-whole-signoff``).
 
 Each macro has a pass or fail flag and its first failing row, readable over AXI4-Lite and through the TAP (Interface, Registers and TAP). A run can be started from either, and the tables must be rewritten after it.
 
@@ -415,7 +415,7 @@ Power
 
 The static drop limit is 3% per rail at 1.25 times the higher of two workloads, a full-table change or an all-macro BIST. The drop is linear in the current, so the limit at the workload's own power is 3% / 1.25 = 2.4%, or 15.1 mV of the 0.63 V supply for each of VDD and VSS. The block is one level and the bumps are the sources of the analysis, so the whole of that share belongs to the block's grid from the bumps to the cells.
 
-For this analysis an active ``fakeram_256x128`` or ``fakeram7_64x256`` counts 2.0 mW and the ``fakeram7_256x32`` 1.0 mW. Every macro is active in both workloads, so the macros count 12 x 2.0 + 1.0 = 25 mW in each, 39.7 mA at 0.63 V. The standard-cell power comes from the activity of the bench's workload and BIST runs. Until those runs are made, the full-table change is taken as the higher workload, because it adds the hub's logic to the same macro power.
+For this analysis an active ``fakeram_256x128`` or ``fakeram7_64x256`` counts 2.0 mW and the ``fakeram7_256x32`` 1.0 mW. Every macro is active in both workloads, so the macros count 12 x 2.0 + 1.0 = 25 mW in each, 39.7 mA at 0.63 V. The standard-cell power comes from the activity of the bench's workload and BIST runs. The plan took the full-table change as the higher workload, because it adds the hub's logic to the same macro power. Measured, the all-macro BIST draws more (86.8 against 82.1 mW in run ``2026-12-23-full-pass``), so it is the workload of the analysis, at 87.7 mW in run ``2026-12-25-whole-signoff``.
 
 Object count
 ------------
@@ -424,4 +424,4 @@ Object count
 
 The four object banks are 256 deep, so 1,024 is the most they hold. A count above 1,024 would need deeper banks or a fifth bank, which the 13 specified macros do not include, and an 11-bit object index in every word layout. The usable range is therefore 768 to 1,024.
 
-A count below 1,024 saves no macro area, because the banks keep their specified size. At 768 it saves 256 pending bits and 512 depth bits, with their set and find-first-set logic. At about 12 cells an object (a planned estimate), that is about 3,000 cells, or 480 um\ :sup:`2` of the roughly 8,000 um\ :sup:`2` of cells. At 53% utilization that is about 900 um\ :sup:`2` of core, under 2% of the outline. The throughput limit is per object and does not change. The planned figures above were estimates. The first synthesis at 1,024 objects gave 83,806 cells, against the planned 50,000, and the work queue with its depth array came to about a third of them, far more than 12 cells an object. The count was therefore set to 768, the lowest that the architects accept, which comes nearest to the planned size: 76,101 cells after synthesis. Rows 192 to 255 of each object bank are unused. The throughput budgets below are worked at 1,024 objects and hold per object at 768.
+A count below 1,024 saves no macro area, because the banks keep their specified size. At 768 it saves 256 pending bits and 512 depth bits, with their set and find-first-set logic. At about 12 cells an object (a planned estimate), that is about 3,000 cells, or 480 um\ :sup:`2` of the roughly 8,000 um\ :sup:`2` of cells. At 53% utilization that is about 900 um\ :sup:`2` of core, under 2% of the outline. The throughput limit is per object and does not change. The planned figures above were estimates. The first synthesis at 1,024 objects gave 83,793 cells (run ``2026-12-22-repair-unbounded``), against the planned 50,000, and the work queue with its depth array came to about a third of them, far more than 12 cells an object. The count was therefore set to 768, the lowest that the architects accept, which comes nearest to the planned size: 76,101 cells after synthesis (run ``2026-12-23-outline-768``), and 78,909 for the frozen RTL (run ``2026-12-25-whole-signoff``). Rows 192 to 255 of each object bank are unused. The throughput budgets above are worked at 1,024 objects and hold per object at 768.
