@@ -374,7 +374,7 @@ two that survive the draw over control logic are both in the BIST controller.
   which the head slot is sure to leave a full ring. Without it the entry issues one cycle later,
   after the head has left. Results, order and hazard checks are unchanged, so only the cycle of
   some swaps moves, and the throughput figures stay within their limits (``cycles_per_object``
-  was 1.755 with the mutant and 1.790 without).
+  was 1.755 with the mutant and 1.790 without in run ``2026-12-23-slot-ring``).
 - Bit 0 of the bank decode for the executing slot's route bank held at 1 in ``route_soft``. The
   decode is ANDed with the slot's soft flag, so route bank 0's soft flag follows a software write
   that slot 0 makes to bank 1. In that cycle the updater does not request bank 0, or the issue
@@ -384,7 +384,7 @@ two that survive the draw over control logic are both in the BIST controller.
   start of a relink. A walk can start in that cycle, and the relink, which waits for an idle
   walker, then runs after it. That order is also the one seen when the walk arrives a cycle
   earlier, so only the timing of the relink moves (``relink_cycles_per_object`` was 26.958 with
-  the mutant and 25.974 without).
+  the mutant, against 25.974 without it in run ``2026-12-25-whole-signoff``).
 - The reset value of the first stage of the TAP abort toggle's synchronizer (``u_tap_sync``)
   inverted. After a core reset the false toggle reaches the compare of the two delayed stages
   while the settled TAP reset is still low, and that flag masks every TAP request in those
