@@ -331,7 +331,9 @@ Every walk in a full-table change is pushed by the updater with its list ends, s
 
 For the single list, each object bank takes about 1,020 accesses (50%) and each route bank about 513. The two lanes read one object a cycle between them when their banks are free, so the walk takes about 1,024 cycles plus the cycles lost to the updater and the resolver, and the resolver follows it at the same rate.
 
-An uncontended object is written in cycle 10 and its swap word is in the output queue in cycle 11, 12 cycles after dequeue.
+The counts above are estimates at 1,024 objects and hold per object at 768. The bench of run ``2026-12-25-whole-signoff`` measured 1.79 cycles an object for the spread change and 1.531 for the single list.
+
+An uncontended object is written in cycle 10 and its swap word is in the output queue in cycle 11, 12 cycles after dequeue. The bench's walk of one object on an idle tracker took 24 cycles from event to swap against its bound of 25 (run ``2026-12-25-whole-signoff``).
 
 Decisions beyond the interface
 ------------------------------
