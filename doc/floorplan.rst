@@ -361,3 +361,72 @@ less than before. The twins share the layout, so no wire changes. In run ``2026-
 18 registers and took the last failing path, from the slot ring head to ``ctx_old_route[8]``, from -1.7 to +6.2 ps.
 In the whole run ``2026-12-25-whole-signoff`` it swapped 9 registers, and setup ended at +10.9 ps.
 
+Closure
+-------
+
+The table follows each class of sign-off check from the first full pass (run ``2026-12-23-full-pass``) to run
+``2026-12-25-whole-signoff``, the whole run that signed the design off and gives the margins. A class is closed by the
+first run whose sign-off met its limit where no later sign-off missed it. Each figure comes from the run record
+named above or in its cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first full pass
+     - closed by
+     - fix at the cause
+     - margin at sign-off
+   * - setup
+     - -301.4 ps at SS, 5,140 endpoints
+     - ``2026-12-25-register-vt``, +6.2 ps
+     - slot ring, select register copies and a head entry register in the RTL, then the routed repair with useful
+       skew, a third round and SLVT registers
+     - +10.9 ps at SS
+   * - hold
+     - -3.3 ps at FF in ``func``, -57.1 ps from ``aresetn`` in ``shift`` and ``capture``
+     - ``2026-12-24-routed-eco-trials``, met in every mode
+     - reset inputs timed for hold from the tree on, hold repair on the routed design, SDC read after the parasitics
+     - 8.4 ps at FF, after the 8 ps hold uncertainty
+   * - slew and capacitance
+     - 1,168 pins over 320 ps at SS (worst 601 ps), load met
+     - ``2026-12-24-head-entry``, no pin over at any corner
+     - one scan enable BUFx4 for each 16 flops, slew and load repair on the routed design, buffers at the drivers
+       of slow routed nets
+     - electrical check passes (25 of 25 items), worst slew and load not recorded
+   * - port skew
+     - 103.0 ps in ``capture`` against 58.8 ps
+     - ``2026-12-25-port-window``, 34.0 ps
+     - useful skew keeps each moved register 10 ps inside the window
+     - 48.9 ps against 58.8 ps in ``capture``
+   * - clock pin slew
+     - 99.1 ps at TT against 60 ps, 43 pins over
+     - ``2026-12-24-head-entry``, 50.6 ps
+     - routed repair splits each leaf whose registers read over 66 ps at SS
+     - 55.1 ps at TT against 60 ps
+   * - IR drop
+     - none at sign-off, since the workload failed on the final netlist (6.44% on VDD after the run, 8.06% at
+       1.25 times)
+     - ``2026-12-23-grid-straps``, 2.30%
+     - four feed points along each bump pad, M8 and M9 straps over the whole core
+     - 2.21% at 87.7 mW against 2.4%, so 2.76% at 1.25 times against 3%
+   * - routing and DRC
+     - no overflow, no router violation, routing and DRC pass
+     - ``2026-12-25-separate-extraction``
+     - pin-dense cells kept out of mapping, each repair extraction in a process of its own
+     - no overflow and no marker (DRC on 116 of 578 windows)
+   * - LVS
+     - passes
+     - ``2026-12-25-separate-extraction``
+     - each repair extraction in a process of its own
+     - passes (wires traced to the cells' pins, no device extracted)
+   * - cell count
+     - 87,682 cells
+     - ``2026-12-23-full-pass``
+     - none needed
+     - 93,050 cells against 100,000, taps and fill not counted
+   * - SLVT share
+     - 15.5% of cells
+     - ``2026-12-23-full-pass``
+     - none needed
+     - 14.2% against 32%
