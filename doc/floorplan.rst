@@ -392,7 +392,7 @@ named above or in its cell.
      - +10.9 ps at SS
    * - hold
      - -3.3 ps at FF in ``func``, -57.1 ps from ``aresetn`` in ``shift`` and ``capture``
-     - ``2026-12-24-routed-eco-trials``, met in every mode
+     - ``2026-12-24-routed-balance``, met in every mode
      - reset inputs timed for hold from the tree on, hold repair on the routed design, SDC read after the parasitics
      - 8.4 ps at FF, after the 8 ps hold uncertainty
    * - slew and capacitance
@@ -400,7 +400,7 @@ named above or in its cell.
      - ``2026-12-24-head-entry``, no pin over at any corner
      - one scan enable BUFx4 for each 16 flops, slew and load repair on the routed design, buffers at the drivers
        of slow routed nets
-     - electrical check passes (25 of 25 items), worst slew and load not recorded
+     - worst slew 319.5 ps at SS against 320 ps, worst load 19.25 fF at FF against 23.04 fF
    * - port skew
      - 103.0 ps in ``capture`` against 58.8 ps
      - ``2026-12-25-port-window``, 34.0 ps
@@ -428,10 +428,11 @@ named above or in its cell.
      - each repair extraction in a process of its own
      - passes (wires traced to the cells' pins, no device extracted)
    * - cell count
-     - 87,682 cells
+     - 87,682 cells after the routed repair, taps and fill not counted
      - ``2026-12-23-full-pass``
      - none needed
-     - 93,050 cells against 100,000, taps and fill not counted
+     - 70,925 logic cells in the synthesized netlist against 150,000 (1.5 times the 100,000 of the limits), and
+       93,050 after the routed repair
    * - SLVT share
      - 15.5% of cells
      - ``2026-12-23-full-pass``

@@ -38,9 +38,9 @@ Each row names the run that gave its figure. Bench figures come from the sign-of
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-25-whole-signoff` |
 | sign-off | SIGNOFF PASS in all four modes | SIGNOFF PASS, 28 checks pass and 6 have nothing to judge (frozen, antenna, rebuilt, levels, faults, record) | `2026-12-25-whole-signoff` |
 
-The Closure section of the Floorplan chapter (`doc/floorplan.rst`) gives each class of check from the first full pass to sign-off, with the run that closed it, its fix and its margin.
+How closure went is summarized in [Floorplan, Closure](doc/floorplan.rst#closure): each class of check from the first full pass to sign-off, with the run that closed it, the fix at its cause and its margin.
 
-The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,806 cells against the planned 50,000 and the work queue held about a third of them.
+The object count was set to 768, the lowest the architects accept, because the first synthesis at 1,024 objects gave 83,793 cells (run `2026-12-22-repair-unbounded`) against the planned 50,000 and the work queue held about a third of them.
 
 ## RTL freeze
 
