@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Lahtiro-NHR is delivered as one hard block, ``nhr``, a 2:1 rectangle of 333.72 by 166.86 um (core 325.08 by 162.54 um) with its long edge north. It sits under the channel shared by the FIB update engine and the forwarding pipeline, takes its tables from software over AXI4-Lite, and is tested through scan and through a memory BIST that the chip's test controller reaches through the block's TAP. The behaviour at the ports is given in the chapter Interface.
+Lahtiro-NHR is delivered as one hard block, ``nhr``, a 2:1 rectangle of 333.72 by 166.86 um (55,684.5 um\ :sup:`2`, core 325.08 by 162.54 um) with its long edge north. It sits under the channel shared by the FIB update engine and the forwarding pipeline, takes its tables from software over AXI4-Lite, and is tested through scan and through a memory BIST that the chip's test controller reaches through the block's TAP. The behaviour at the ports is given in the chapter Interface.
 
 Clocks
 ------
@@ -26,6 +26,38 @@ Clocks
 The crossing between ``clk`` and ``aclk`` is synchronous. It has no synchronizers and is closed by timing analysis, with the block's ``aclk`` tree balanced against its ``clk`` tree at the crossing registers. The block's constraints therefore assume that the two clocks arrive at their pins in phase, with only the specified uncertainty between them (35 ps setup, 8 ps hold). Any offset that the clock controller adds between the pins comes straight out of the crossing's hold or setup margin. The crossing paths are internal, so the Liberty model does not show them. If the controller cannot hold the pins in phase, the chip team should time the crossing with the block's netlist and SPEF.
 
 In ``shift`` both ``clk`` and ``aclk`` run at 10 ns. Lockup latches at every crossing of a chain between the two trees absorb their skew.
+
+The block's trees give these insertion delays from the clock pins to the register clock pins, with extracted parasitics (run ``2026-12-25-whole-signoff``). The ``clk`` skew includes the useful skew of the routed repair, which delays the clocks of some capture registers. The chip's clock tree should balance to the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - mean at SS
+     - skew at SS
+     - mean at FF
+     - skew at FF
+   * - ``clk``
+     - 8,934
+     - 414.7 ps
+     - 95.3 ps
+     - 246.3 ps
+     - 68.5 ps
+   * - ``aclk``
+     - 111
+     - 390.7 ps
+     - 99.3 ps
+     - 242.4 ps
+     - 81.2 ps
+   * - ``tck``
+     - 153
+     - 108.3 ps
+     - 18.3 ps
+     - 63.8 ps
+     - 10.4 ps
+
+At the crossing registers ``aclk`` arrives 8.7 ps after ``clk`` at SS and 18.4 ps after at FF.
 
 Resets
 ------
@@ -79,14 +111,14 @@ Pins
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk`` and ``rst_n`` at the centre
 
-The north edge carries 124 pins over 325 um, an average pitch of about 2.6 um. The order matches the neighbours' pins, so the two wide buses cross the channel without turns. The buses are registered under their pins, and their outside budgets are 0.530 ns for the event bus and 0.470 ns for the swap bus.
+Pins are 0.024 by 0.384 um, on M5 on the north and south edges and on M4 on the west edge. The north edge carries 124 pins over 325 um, an average pitch of about 2.6 um. The order matches the neighbours' pins, so the two wide buses cross the channel without turns. The buses are registered under their pins, and their outside budgets are 0.530 ns for the event bus and 0.470 ns for the swap bus.
 
 Scan and BIST
 -------------
 
 ``scan_mode`` is a static test-mode input. At 1 it bypasses the reset synchronizers and enables every clock gate. ``scan_en`` selects shift. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order, with lengths within five flip-flops of each other. The scan flip-flop has only an inverted output, so data inverts at each stage, and the scan-chain definition gives each chain's cells in order with their inversion. Shift runs at 100 MHz. The TAP and the reset synchronizers are not on the chains, and the macros are covered by the BIST instead.
 
-The BIST runs March C- with a solid and a checkerboard background on all 13 macros at once, at the functional clock, in about 5,200 ``clk`` cycles (a planned estimate, derived in the plan). It is started either over AXI4-Lite (``BIST_CTRL``) or through the TAP (instruction ``BIST_CTRL``), and the results are read over AXI4-Lite (``BIST_STATUS``, ``BIST_RESULT``) or through the TAP (instruction ``BIST_STATUS``). The TAP has a 4-bit instruction register and IDCODE 0x1D4E5001, for the test controller's chain description. The instruction codes and register layouts are in Interface, TAP.
+The BIST runs March C- with a solid and a checkerboard background on all 13 macros at once, at the functional clock. A run from the TAP took 5,152 ``clk`` cycles from Update-DR to ``done`` in the bench (run ``2026-12-25-whole-signoff``), on the RTL and on the final netlist. It is started either over AXI4-Lite (``BIST_CTRL``) or through the TAP (instruction ``BIST_CTRL``), and the results are read over AXI4-Lite (``BIST_STATUS``, ``BIST_RESULT``) or through the TAP (instruction ``BIST_STATUS``). The TAP has a 4-bit instruction register and IDCODE 0x1D4E5001, for the test controller's chain description. The chapter Memory BIST is the operating note, with the instruction codes, the steps of a run and the register layouts.
 
 A run first holds the tracker and waits until it is idle. It overwrites every table and ends with the tracker disabled, so software must reload the tables and bring the block up again as under Resets.
 
@@ -121,6 +153,33 @@ The Makefile builds every view from a clean checkout.
 Power and bumps
 ---------------
 
-The block has one supply pair, VDD and VSS, at 0.63 V in the SS corner. Signals are routed on M1 to M7. M8 and M9 carry power only, with straps under a bump array on a 50 um pitch, VDD and VSS alternating, which gives about 18 bump sites over the block. The chip's bumps must land on that pitch over the block's straps.
+The block has one supply pair, VDD and VSS, at 0.63 V in the SS corner. Signals are routed on M2 to M7. M8 and M9 carry power only, with straps under a bump array on a 50 um pitch, VDD and VSS alternating, which gives about 18 bump sites over the block. The chip's bumps must land on that pitch over the block's straps.
 
-The static drop limit at the workload's own power is 2.4% per rail, 15.1 mV, counted from the bumps. Drop in the package and bumps is the chip's. For the analysis the 13 macros count 25 mW in both of the block's workloads, a full-table change and an all-macro BIST. The standard-cell power comes from the bench's workload run, which has not been made yet.
+Power was measured on the final netlist at the TT corner, with the activity of the bench's gate-level run over each workload's window. The macros' share is what their Liberty views and the specified figures give (2 mW for each 256x128 and 64x256 macro, 1 mW for the 256x32), so it is an estimate. Glitch power is left out, because the activity comes from a run without cell delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - window
+     - total
+     - macros
+     - clock tree
+     - leakage
+     - run
+   * - all-macro BIST (``test=bist``)
+     - start to ``done``, 6,028 ns
+     - 87.7 mW
+     - 57.4 mW
+     - 9.1 mW
+     - 1.9 mW
+     - ``2026-12-25-whole-signoff``
+   * - full-table change (``test=workload``)
+     - three changes and the table reads between them, 4,878 ns
+     - 83.0 mW
+     - 57.6 mW
+     - 9.0 mW
+     - 1.9 mW
+     - ``2026-12-25-signed-off-database``
+
+The BIST run draws more and is the workload of the drop analysis. The static drop limit at its own power is 2.4% per rail, 15.1 mV, counted from the bumps, which gives 3% at 1.25 times that power. At 87.7 mW the drop is 2.21% on VDD and 2.08% on VSS (run ``2026-12-25-whole-signoff``), so about 2.8% at 1.25 times. Drop in the package and bumps is the chip's.

@@ -295,8 +295,8 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 from the router and at sign-off
      - 56.4% by ``make check-layout``
-   * - 2026-12-25-outline-goal
-     - the new die area goal judged on the whole-signoff run's final database, with placement, macros and bench
+   * - 2026-12-25-signed-off-database
+     - the new die area goal judged on the whole-signoff run's final database, with placement, macros and bench, and the power of the full-table change
      - not run
      - not run
      - not run
