@@ -133,7 +133,7 @@ load_ff = 10
 # With one point at the centre alone, the VSS bumps of the earlier grid, whose M8 crossing lay 1.8 um below the
 # centre, fed it 48 um away in the first full pass.
 [power]
-# The all-macro BIST run draws more than the full-table change (86.8 against 82.1 mW, run 2026-12-23-full-pass),
+# The all-macro BIST run draws more than the full-table change (87.7 against 83.0 mW, run 2026-12-25-signed-off-database),
 # so it is the workload, from the run's start to its done flag.
 workload = "$workload"
 from_ns = "$workload_from"
