@@ -133,13 +133,50 @@ $(BUILD)/layout.png: $(BUILD)/final.odb scripts/layout_picture.py
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 # hand-off views: GDS, LEF, netlist and SPEF come from the finish stage, Liberty from one session a corner
-$(BUILD)/views/$(BLOCK)_slow.lib $(BUILD)/views/$(BLOCK)_fast.lib: $(BUILD)/views/$(BLOCK)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
+$(BUILD)/liberty/$(BLOCK)_slow.lib $(BUILD)/liberty/$(BLOCK)_fast.lib: $(BUILD)/liberty/$(BLOCK)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(@D)
 	rm -f $@
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || { tail -5 $(BUILD)/views_$*.log; exit 1; }
 
-views: $(BUILD)/views/$(BLOCK)_slow.lib $(BUILD)/views/$(BLOCK)_fast.lib
-	cp $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/views/
-	cp constraints/*.sdc $(BUILD)/views/
+# the clock arrival at each mode's reference registers, one session a mode and corner
+MODES := func shift capture mbist
+ARRIVALS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(BUILD)/arrivals/$(mode)_$(corner).txt))
+
+$(ARRIVALS): $(BUILD)/arrivals/%.txt: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef \
+		scripts/sdc_arrivals.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_ARRIVALS=$@.new \
+	  $(OPENROAD) scripts/sdc_arrivals.tcl > $(BUILD)/arrivals/$*.log 2>&1 || { tail -5 $(BUILD)/arrivals/$*.log; exit 1; }
+	mv $@.new $@
+
+# each mode's SDC with the shared parts written in and the port delays as numbers
+$(BUILD)/views/$(BLOCK)_%.sdc: constraints/%.sdc $(SDC) scripts/views_sdc.py $(BUILD)/arrivals/%_slow.txt $(BUILD)/arrivals/%_fast.txt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/views_sdc.py --sdc $< --slow $(BUILD)/arrivals/$*_slow.txt --fast $(BUILD)/arrivals/$*_fast.txt --out $@
+
+$(BUILD)/views/$(BLOCK).gds: $(BUILD)/final.gds
+$(BUILD)/views/$(BLOCK).lef: $(BUILD)/final.lef
+$(BUILD)/views/$(BLOCK).v: $(BUILD)/final.v
+$(BUILD)/views/$(BLOCK)_ss.spef: $(BUILD)/final_slow.spef
+$(BUILD)/views/$(BLOCK)_ff.spef: $(BUILD)/final_fast.spef
+$(BUILD)/views/$(BLOCK)_ss.lib: $(BUILD)/liberty/$(BLOCK)_slow.lib
+$(BUILD)/views/$(BLOCK)_ff.lib: $(BUILD)/liberty/$(BLOCK)_fast.lib
+$(BUILD)/views/$(BLOCK)_chains.txt: $(BUILD)/nhr_chains.txt
+$(BUILD)/views/$(BLOCK)_bist.rst: doc/bist.rst
+
+COPIED_VIEWS := $(addprefix $(BUILD)/views/$(BLOCK),.gds .lef .v _ss.spef _ff.spef _ss.lib _ff.lib _chains.txt _bist.rst)
+VIEWS := $(COPIED_VIEWS) $(foreach mode,$(MODES),$(BUILD)/views/$(BLOCK)_$(mode).sdc)
+
+$(COPIED_VIEWS):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the views folder holds the views and their manifest only
+RUN ?= unnamed
+views: $(VIEWS)
+	find $(BUILD)/views -maxdepth 1 -type f $(foreach view,$(VIEWS),! -name $(notdir $(view))) -delete
+	$(PYTHON_EXE) scripts/views_manifest.py --views $(BUILD)/views --run "$(RUN)" --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(notdir $(VIEWS))
 
 finish: $(BUILD)/final.odb $(BUILD)/layout.png
 picture: $(BUILD)/layout.png
@@ -177,9 +214,16 @@ SCAN_DB ?= $(BUILD)/final.odb
 NETLIST ?= $(BUILD)/final.v
 SCAN_DEF ?= $(BUILD)/nhr_chains.txt
 
-scan-def: $(SCAN_DB)
-	SCAN_DB=$< SCAN_DEF=$(SCAN_DEF) $(OPENROAD) scripts/scan_chains.tcl 2>&1 | tee $(BUILD)/scan_chains.log | \
+define scan_chains
+	SCAN_DB=$(SCAN_DB) SCAN_DEF=$(SCAN_DEF) $(OPENROAD) scripts/scan_chains.tcl 2>&1 | tee $(BUILD)/scan_chains.log | \
 	  grep -E "^scan chains|FAILED|^  "
+endef
+
+scan-def: $(SCAN_DB)
+	$(scan_chains)
+
+$(BUILD)/nhr_chains.txt: $(SCAN_DB) scripts/scan_chains.tcl
+	$(scan_chains)
 
 scan-sim: scan-def $(NETLIST)
 	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(NETLIST) --chains $(SCAN_DEF) --work $(BUILD)/scan_sim \

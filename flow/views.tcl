@@ -14,5 +14,5 @@ set_propagated_clock [all_clocks]
 # the neighbour's driver belongs to the chip's timing, not to the block's arcs
 set_drive 0 [all_inputs]
 
-file mkdir $build/views
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+file mkdir $build/liberty
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/liberty/${design}_$corner.lib
