@@ -21,7 +21,7 @@ FLOW_LIB := flow/lib.tcl $(FLOW_SETUP)
 SDC := $(FLOW_SDC) constraints/nhr_common.sdc constraints/nhr_tester.sdc
 
 .PHONY: all synth floorplan place_global place repair cts grt route eco finish picture clock-report signoff \
-	ci-flow ci check-floorplan check-layout early cases views scan-def scan-sim xprop-sim clean FORCE
+	ci-flow ci check-floorplan check-layout early cases views check-views view-cases scan-def scan-sim xprop-sim clean FORCE
 all: finish
 
 # A stage's key holds the hashes of its inputs and is rewritten only when they change,
@@ -178,6 +178,26 @@ views: $(VIEWS)
 	$(PYTHON_EXE) scripts/views_manifest.py --views $(BUILD)/views --run "$(RUN)" --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  $(notdir $(VIEWS))
 
+# each view read back in a session of its own, then the bad views that must fail
+check-views:
+	$(PYTHON_EXE) scripts/check_views.py --views $(BUILD)/views --report build/signoff/full/report.json --jobs $(VIEW_JOBS)
+	$(MAKE) view-cases
+
+VIEW_JOBS ?= 4
+
+view-cases:
+	@for case in tests/cases/views_*; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(BUILD)/$$(basename $$case).log; \
+	  if $(PYTHON_EXE) scripts/check_views.py --views $(BUILD)/views --report build/signoff/full/report.json --case $$case > $$log 2>&1; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  elif grep -qF "$$expected" $$log; then \
+	    echo "$$case: failed as expected ($$expected)"; \
+	  else \
+	    echo "$$case: failed without '$$expected'"; tail -5 $$log; exit 1; \
+	  fi; \
+	done
+
 finish: $(BUILD)/final.odb $(BUILD)/layout.png
 picture: $(BUILD)/layout.png
 
@@ -249,10 +269,10 @@ cases: $(BUILD)/place_global.odb $(BUILD)/place.odb $(BUILD)/cts.odb
 # the whole flow from a clean checkout, sign-off, then the project's own checks
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) finish views
+	$(MAKE) finish
 	@status=0; \
 	signoff run signoff/nhr.toml -j $(THREADS) --record --out build/signoff/full || status=1; \
-	for check in check-floorplan check-layout clock-report scan-def scan-sim xprop-sim; do \
+	for check in check-floorplan check-layout clock-report scan-def scan-sim xprop-sim views check-views; do \
 	  $(MAKE) $$check CLOCK_DB=$(BUILD)/final.odb || status=1; \
 	done; \
 	exit $$status
