@@ -9,6 +9,23 @@ foreach lib [set ${corner}_libs] {
 read_db $build/final.odb
 read_spef $build/final_$corner.spef
 
+# Where the mode holds a clock gate's SE pin at 1, OpenSTA lets the kit ICG's conditional fall arc displace
+# its default arc and the gated registers lose their clock. Sign-off reads an ICG view without that condition.
+# Here and in the delivered SDC such an SE pin is held at 0 instead, before any reference pin is chosen.
+set text [read [set file [open constraints/$mode.sdc]]]
+close $file
+foreach line [regexp -all -inline -line {^set_case_analysis [01] \[get_ports \w+\]$} $text] {
+  eval $line
+}
+set gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+  if {[llength $enable] && [sta::pin_sim_logic_value $enable] eq "1"} {
+    lappend gates [get_full_name $enable]
+    set_case_analysis 0 $enable
+  }
+}
+
 # the mode's own SDC picks each clock's reference pin, as sign-off reads it
 set ::clock_tree_built 1
 source constraints/$mode.sdc
@@ -37,6 +54,9 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   if {[dict size $times] != 2} {
     error "no rising clock arrival of $clock at [get_full_name $pin]"
   }
-  puts $out [format "%s %s %.4f %.4f" $clock [get_full_name $pin] [dict get $times max] [dict get $times min]]
+  puts $out [format "arrival %s %s %.4f %.4f" $clock [get_full_name $pin] [dict get $times max] [dict get $times min]]
+}
+foreach gate $gates {
+  puts $out "gate $gate"
 }
 close $out

@@ -18,13 +18,17 @@ class Unparsed(Exception):
 
 
 def read_arrivals(path):
-    arrivals = {}
+    arrivals, gates = {}, []
     for line in Path(path).read_text().splitlines():
-        clock, pin, late, early = line.split()
-        arrivals[clock] = {"pin": pin, "late": float(late), "early": float(early)}
+        kind, *words = line.split()
+        if kind == "arrival":
+            clock, pin, late, early = words
+            arrivals[clock] = {"pin": pin, "late": float(late), "early": float(early)}
+        elif kind == "gate":
+            gates.append(words[0])
     if not arrivals:
         raise Unparsed(f"no arrivals in {path}")
-    return arrivals
+    return arrivals, gates
 
 
 def number(value):
@@ -184,14 +188,23 @@ def main():
 
     root = Path.cwd()
     try:
-        slow = read_arrivals(args.slow)
-        fast = read_arrivals(args.fast)
+        slow, gates = read_arrivals(args.slow)
+        fast, fast_gates = read_arrivals(args.fast)
+        if gates != fast_gates:
+            raise Unparsed("the corners found different clock gates")
         writer = Writer(root, slow, fast)
         writer.flatten(root / args.sdc)
     except Unparsed as fault:
         sys.exit(f"FAIL {args.sdc}: cannot flatten {fault}")
     if not writer.propagated:
         writer.propagate()
+    if gates:
+        writer.lines += [
+            "",
+            "# clock gates",
+            "# With SE held at 1, OpenSTA lets the kit ICG's conditional fall arc displace its default arc and the gated",
+            "# registers lose their clock, so the SE pin of each such gate is held at 0. The clock passes the gate either way.",
+        ] + [f"set_case_analysis 0 [get_pins {{{gate}}}]" for gate in gates]
 
     references = ", ".join(
         f"{clock} {slow[clock]['pin']} {slow[clock]['late']:.2f} and {fast[clock]['pin']} {fast[clock]['early']:.2f}"
