@@ -210,8 +210,11 @@ def main():
         f"{clock} {slow[clock]['pin']} {slow[clock]['late']:.2f} and {fast[clock]['pin']} {fast[clock]['early']:.2f}"
         for clock in sorted(slow) if clock in fast)
     header = [
-        f"# {Path(args.sdc).stem} mode of nhr, for setup at SS and hold at FF: each -max port delay includes the late "
-        "clock arrival at SS of its clock's reference register and each -min one the early arrival at FF (ps)",
+        f"# {Path(args.sdc).stem} mode of nhr, written by scripts/views_sdc.py from constraints/{Path(args.sdc).name}",
+        "# and the final layout, in ps. Setup is signed off at SS and hold at FF. Each -max port delay therefore holds",
+        "# the late clock arrival at SS of its clock's reference register, and each -min one the early arrival at FF.",
+        "# At the other corner the input delays are pessimistic and the output delays optimistic by the difference in",
+        "# clock insertion between the corners, so judge setup at SS and hold at FF with this file.",
         f"# reference registers, SS late and FF early arrival: {references}",
         "",
     ]
