@@ -266,12 +266,14 @@ cases: $(BUILD)/place_global.odb $(BUILD)/place.odb $(BUILD)/cts.odb
 	  fi; \
 	done
 
-# the whole flow from a clean checkout, sign-off, then the project's own checks
+# the whole flow from a clean checkout, sign-off, then the project's own checks; a release run adds --release
+SIGNOFF_FLAGS ?= --record
+
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish
 	@status=0; \
-	signoff run signoff/nhr.toml -j $(THREADS) --record --out build/signoff/full || status=1; \
+	signoff run signoff/nhr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	for check in check-floorplan check-layout clock-report scan-def scan-sim xprop-sim views check-views; do \
 	  $(MAKE) $$check CLOCK_DB=$(BUILD)/final.odb || status=1; \
 	done; \
