@@ -125,30 +125,32 @@ A run first holds the tracker and waits until it is idle. It overwrites every ta
 Hand-off views
 --------------
 
+``make views`` writes the views to ``build/nhr/views/`` with a ``MANIFEST`` that names the commit and run that made them and gives each file's size and SHA-256. ``make check-views`` reads each one back in a session of its own.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - final layout, with the kit's macro views referenced by name
-   * - LEF
-     - abstract with pins on their edges, obstructions and the M8 and M9 supply straps
-   * - Liberty
-     - timing model at SS and FF. The fakeram views are typical only and derated by 10%, so the model's macro-related arcs are estimates
-   * - netlist
-     - final Verilog netlist with scan stitched
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - one file for each mode, ``func``, ``shift``, ``capture`` and ``mbist``
-   * - scan-chain definition
-     - the 16 chains, their cells in shift order, their lengths and the inversion at each cell
-   * - BIST note
-     - how to start a run and read its results through the TAP and over AXI4-Lite, its length, and the reload that must follow
+   * - ``nhr.gds``
+     - final layout, with the kit's cells and the fakeram macro views referenced by name
+   * - ``nhr.lef``
+     - abstract of the 333.72 by 166.86 um outline, with the signal pins on their edges, the VDD and VSS pins on the M9 straps and obstructions on M1 to M7
+   * - ``nhr.v``
+     - final Verilog netlist with the scan chains stitched
+   * - ``nhr_ss.spef``, ``nhr_ff.spef``
+     - parasitics of the final layout. The kit has one extraction rule set, so the two files are equal apart from their date, and the corners differ by their Liberty alone
+   * - ``nhr_ss.lib``, ``nhr_ff.lib``
+     - timing models at SS and FF, each written in a session with that corner alone and without the input driving cell. The fakeram views are typical only and derated by 10%, so the arcs through the macros are estimates. VDD and VSS appear as plain input pins
+   * - ``nhr_func.sdc``, ``nhr_shift.sdc``, ``nhr_capture.sdc``, ``nhr_mbist.sdc``
+     - the constraints of each mode, complete in one file, with every exception and its reason
+   * - ``nhr_chains.txt``
+     - the 16 scan chains, their cells in shift order, their lengths and the inversion at each cell
+   * - ``nhr_bist.rst``
+     - the chapter Memory BIST, the operating note of the BIST
 
-The Makefile builds every view from a clean checkout.
+The port budgets of the delivered SDC are numbers against the clocks, for use with propagated clocks. Each ``-max`` delay includes the late clock arrival at SS of a register near the tree's mean, and each ``-min`` delay the early arrival at FF, so the files give the sign-off's setup slack at SS and hold slack at FF. At the other corner the input delays are pessimistic and the output delays optimistic by the difference in insertion delay. In ``shift`` the file also holds the SE pin of the BIST compare clock gate at 0, because OpenSTA passes no clock through the kit's clock gate with SE held at 1. The clock passes the gate either way.
 
 Power and bumps
 ---------------
