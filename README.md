@@ -25,7 +25,8 @@ Each row names the run that gave its figure. Bench figures come from the sign-of
 | relink rate (not held to a limit) | measured | 25.97 cycles a moved object | bench `test=single` |
 | memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | bench `test=bist` |
 | BIST on the final netlist from the TAP | passes on every macro | the sign-off's gate-level runs of the bench on the final netlist pass, `test=bist` among them | `2026-12-25-whole-signoff` |
-| macros | 13 at their sizes | 18,115 um2 by their LEF outlines | floorplan |
+| macros | 13 at their sizes | 18,114.6 um2 by their LEF outlines, at least 18,114 by the goal | `2026-12-25-whole-signoff` (sign-off placement check) |
+| die area | at most 55,690 um2, the frozen RTL at 53% and 2:1 | 55,684.5 um2 (333.72 by 166.86 um) | `2026-12-25-signed-off-database` (goal on the whole-signoff database) |
 | utilization | 53% | 53.7% after detailed placement, 56.4% after routing with the tree, repair and hold buffers | `2026-12-25-whole-signoff` (`make check-floorplan check-layout`) |
 | SLVT share | at most 32% of cells | 14.2% of 93,050 cells after the routed repair | `2026-12-25-whole-signoff` (`make check-layout`) |
 | scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; shift simulation passes on every chain | `2026-12-25-whole-signoff` (`make scan-def scan-sim`) |
