@@ -303,3 +303,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - not run
      - not run
      - die 55,684.5 against the goal of 55,690
+   * - 2026-12-25-repair-restart
+     - the cleaned-up repair from the whole-signoff run's route, then finish and sign-off, SIGNOFF PASS with the same netlist, layout and figures
+     - +10.9
+     - 0
+     - met (8.4 at sign-off)
+     - 0
+     - 0 from the router and at sign-off
+     - 56.4% by ``make check-layout``
