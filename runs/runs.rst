@@ -311,3 +311,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 from the router and at sign-off
      - 56.4% by ``make check-layout``
+   * - 2026-12-25-release-probe
+     - the release form of sign-off, the hand-off views and their check on the restarted repair's database, SIGNOFF PASS and every view passing
+     - +10.9
+     - 0
+     - met (8.4 at sign-off)
+     - 0
+     - 0 at sign-off
+     - not measured
