@@ -62,6 +62,24 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 
 `build/` holds every database and report and is not committed. Each stage keeps a key of its inputs' hashes and reruns only when their content changes.
 
+## Hand-off views
+
+`make views` builds the set that chip integration takes, and `make check-views` reads each file back. `make signoff` runs both at its end, after the sign-off, so a whole run from a clean checkout delivers them. `RUN=` names the run in the manifest.
+
+| file in `build/nhr/views/` | view |
+|---|---|
+| `nhr.gds` | final layout |
+| `nhr.lef` | LEF abstract: outline, pins, M9 supply straps and obstructions |
+| `nhr.v` | final netlist with the scan chains |
+| `nhr_ss.spef`, `nhr_ff.spef` | parasitics of the final layout (one extraction rule set, so equal) |
+| `nhr_ss.lib`, `nhr_ff.lib` | Liberty timing models at SS and FF |
+| `nhr_func.sdc`, `nhr_shift.sdc`, `nhr_capture.sdc`, `nhr_mbist.sdc` | the constraints of each mode in one file each, for setup at SS and hold at FF |
+| `nhr_chains.txt` | scan-chain definition |
+| `nhr_bist.rst` | BIST operating note (the chapter Memory BIST) |
+| `MANIFEST` | commit, run, and the size and SHA-256 of each file |
+
+The chapter Integration notes describes each view and what the chip must provide.
+
 ## Layout of the repository
 
 | folder | contents |
