@@ -89,7 +89,7 @@ The chapter Integration notes describes each view and what the chip must provide
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `mbist`) and the shared parts |
 | `flow/`, `flow/nhr/` | the Tcl flow library and the block's setup, floorplan, power grid and clock files |
-| `scripts/` | scan replacement and stitching, the floorplan and scan target check, clock report, GDS and picture |
+| `scripts/` | scan replacement and stitching, the floorplan and scan target check, clock report, GDS and picture, the delivered SDC and the view check |
 | `signoff/` | sign-off configuration, the locked limits and the open items in `signoff/pending` |
 | `doc/` | the specification (plan, interface, core, work queue, BIST, floorplan, verification, integration, design review) |
 | `runs/` | the run table and a record of each run that decided something |
