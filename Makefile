@@ -266,7 +266,8 @@ cases: $(BUILD)/place_global.odb $(BUILD)/place.odb $(BUILD)/cts.odb
 	  fi; \
 	done
 
-# the whole flow from a clean checkout, sign-off, then the project's own checks; a release run adds --release
+# the whole flow from a clean checkout, sign-off, then the project's own checks
+# A release run sets SIGNOFF_FLAGS=--release: it judges its figures against runs/signoff.csv and cannot record them.
 SIGNOFF_FLAGS ?= --record
 
 signoff:
