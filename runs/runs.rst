@@ -319,3 +319,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 at sign-off
      - not measured
+   * - 2026-12-25-release
+     - release 1.0: whole ``make signoff`` with the release sign-off from an empty build folder on commit ``eab1394``, SIGNOFF PASS, every own script and every view check passed
+     - +6.2
+     - 0
+     - met (9.6 at sign-off)
+     - 0
+     - 0 from the router and at sign-off
+     - 56.3% by ``make check-layout``
