@@ -2,42 +2,46 @@
 
 Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge router ASIC. It holds 768 next-hop objects (`NUM_OBJECTS`), each linked into the dependents list of the route that resolves it. When the FIB update engine reports a route change on the 72-bit event bus, the tracker walks that route's dependents with four lanes, queues each one once in a pending bitmap, looks each one up again in a seven-level IPv4 trie, reads the route, and sends every changed object to the forwarding pipeline on the 48-bit swap bus. Recursive routes are followed to a depth of four. Software loads the tables over AXI4-Lite, and a March C- BIST on all 13 SRAM macros is run from the IEEE 1149.1 TAP or over AXI4-Lite. The block is one flat level, `nhr`, in ASAP7 at 850 MHz.
 
-![layout of run 2026-12-25-whole-signoff, drawn from its GDS](runs/2026-12-25-whole-signoff.png)
+![layout of release run 2026-12-25-release, drawn from its GDS](runs/2026-12-25-release.png)
 
-The picture is drawn from the GDS of run `2026-12-25-whole-signoff`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
+The picture is drawn from the GDS of release run `2026-12-25-release`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-The design is **signed off**. Run `2026-12-25-whole-signoff`, a whole `make signoff` from an empty build folder on commit `edb6f04`, ended in SIGNOFF PASS in all four modes at the SS, TT and FF corners, and every own script in the target passed. Setup is met at +10.9 ps at SS and hold at 8.4 ps at FF.
+## Release 1.0
 
-The routed repair that closed setup was built up in restarts from the routed design of run `2026-12-25-whole-run`, which had missed setup by 45.1 ps on 28 endpoints. It gained a third round (strong buffers at the drivers of slow nets on failing paths, useful skew to 10 ps of slack, sizing), no longer lets a scan input's hold limit useful skew, keeps every moved clock inside the port skew window, extracts each round in a process of its own, and ends with an SLVT swap of the registers on paths within 10 ps of failing. The run records `2026-12-25-third-round`, `2026-12-25-scan-hold`, `2026-12-25-separate-extraction`, `2026-12-25-port-window` and `2026-12-25-register-vt` give each step, with a layout fault (47,338 routing markers from an in-session extraction) and a port skew miss (76.5 ps against 58.8) that were found and mended on the way.
+Release 1.0 is commit `eab1394`, and the design is **signed off** at it. Its release run `2026-12-25-release` (run record `runs/2026-12-25-release.rst`) was a whole `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder on 8 pinned cores. Every stage ran from the RTL. The sign-off in its release form ended in SIGNOFF PASS in all four modes at the SS, TT and FF corners, with its figures judged against `runs/signoff.csv`. Every own script in the target passed, and `make views` and `make check-views` built the hand-off set and passed on every view. Setup is met at +6.2 ps at SS and hold at 9.6 ps at FF. The gate-level BIST on the final netlist, started from the TAP, passes on all 13 macros in 5,152 cycles.
+
+The run took 4 hours and 1 minute. It is not a bit-for-bit repeat of the previous whole run, `2026-12-25-whole-signoff` on commit `edb6f04` (+10.9 ps setup, 8.4 ps hold): the two part at the detailed placement after the clock tree, where one cell more was mirrored, and the routed repair closed both.
+
+The routed repair that closes setup was built up in restarts from the routed design of run `2026-12-25-whole-run`, which had missed setup by 45.1 ps on 28 endpoints. It gained a third round (strong buffers at the drivers of slow nets on failing paths, useful skew to 10 ps of slack, sizing), no longer lets a scan input's hold limit useful skew, keeps every moved clock inside the port skew window, extracts each round in a process of its own, and ends with an SLVT swap of the registers on paths within 10 ps of failing. The run records `2026-12-25-third-round`, `2026-12-25-scan-hold`, `2026-12-25-separate-extraction`, `2026-12-25-port-window` and `2026-12-25-register-vt` give each step, with a layout fault (47,338 routing markers from an in-session extraction) and a port skew miss (76.5 ps against 58.8) that were found and mended on the way.
 
 `signoff/pending` lists every open item with its figure, and is empty at present.
 
 ## Targets and results
 
-Each row names the run that gave its figure. Bench figures come from the sign-off of run `2026-12-25-whole-signoff`.
+Every row comes from release run `2026-12-25-release`; bench figures from the bench runs of its sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | met in every mode, +10.9 ps at worst (`func`, `capture` and `mbist`) | `2026-12-25-whole-signoff` |
-| hold at FF | no negative slack | met in every mode, 8.4 ps at worst | `2026-12-25-whole-signoff` |
-| retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | bench `test=workload` |
-| retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | bench `test=single` |
-| relink rate (not held to a limit) | measured | 25.97 cycles a moved object | bench `test=single` |
-| memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | bench `test=bist` |
-| BIST on the final netlist from the TAP | passes on every macro | the sign-off's gate-level runs of the bench on the final netlist pass, `test=bist` among them | `2026-12-25-whole-signoff` |
-| macros | 13 at their sizes | 18,114.6 um2 by their LEF outlines, at least 18,114 by the goal | `2026-12-25-whole-signoff` (sign-off placement check) |
-| die area | at most 55,690 um2, the frozen RTL at 53% and 2:1 | 55,684.5 um2 (333.72 by 166.86 um) | `2026-12-25-signed-off-database` (goal on the whole-signoff database) |
-| utilization | 53% | 53.7% after detailed placement, 56.4% after routing with the tree, repair and hold buffers | `2026-12-25-whole-signoff` (`make check-floorplan check-layout`) |
-| SLVT share | at most 32% of cells | 14.2% of 93,050 cells after the routed repair | `2026-12-25-whole-signoff` (`make check-layout`) |
-| scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; shift simulation passes on every chain | `2026-12-25-whole-signoff` (`make scan-def scan-sim`) |
-| four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-25-whole-signoff` (`make xprop-sim`) |
-| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 414.7 ps mean insertion, 95.3 ps skew at SS (246.3 and 68.5 ps at FF), the skew including the useful skew of the routed repair; crossing registers 8.7 ps apart at SS, 18.4 ps at FF; port registers at most 48.9 ps from the mean at SS in `capture` against 58.8; clock pin slew 55.1 ps at TT against 60 | `2026-12-25-whole-signoff` (`make clock-report`, sign-off) |
-| routing | signals on M1 to M7, no overflow, no violation | no global overflow; every detailed route clean; routing, DRC and LVS checks pass | `2026-12-25-whole-signoff` |
-| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | no pin over a limit at any corner | `2026-12-25-whole-signoff` |
-| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 87.7 mW: 2.21% on VDD and 2.08% on VSS, so 2.76% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-25-whole-signoff` |
-| coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches | `2026-12-25-whole-signoff` |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-25-whole-signoff` |
-| sign-off | SIGNOFF PASS in all four modes | SIGNOFF PASS, 28 checks pass and 6 have nothing to judge (frozen, antenna, rebuilt, levels, faults, record) | `2026-12-25-whole-signoff` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | met in every mode, +6.2 ps at worst (`func`, `capture` and `mbist`) | `2026-12-25-release` |
+| hold at FF | no negative slack | met in every mode, 9.6 ps at worst | `2026-12-25-release` |
+| retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | `2026-12-25-release` (bench `test=workload`) |
+| retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | `2026-12-25-release` (bench `test=single`) |
+| relink rate (not held to a limit) | measured | 25.97 cycles a moved object | `2026-12-25-release` (bench `test=single`) |
+| memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | `2026-12-25-release` (bench `test=bist`) |
+| BIST on the final netlist from the TAP | passes on every macro | started by an Update-DR of `BIST_CTRL`, done after 5,152 cycles, `BIST_STATUS` read through the TAP gives fail 0 for each of the 13 macros; every gate-level run of the bench on the final netlist passes | `2026-12-25-release` (sign-off gate-level `test=bist`) |
+| macros | 13 at their sizes | 18,114.6 um2 by their LEF outlines, at least 18,114 by the goal | `2026-12-25-release` (sign-off placement and goals) |
+| die area | at most 55,690 um2, the frozen RTL at 53% and 2:1 | 55,684.5 um2 (333.72 by 166.86 um) | `2026-12-25-release` (sign-off goals) |
+| utilization | 53% | 53.7% after detailed placement, 56.3% after routing with the tree, repair and hold buffers | `2026-12-25-release` (`make check-floorplan check-layout`) |
+| SLVT share | at most 32% of cells | 13.8% of 92,716 cells after the routed repair | `2026-12-25-release` (`make check-layout`) |
+| scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; shift simulation passes on every chain | `2026-12-25-release` (`make scan-def scan-sim`) |
+| four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-25-release` (`make xprop-sim`) |
+| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 412.2 ps mean insertion, 71.0 ps skew at SS (244.5 and 51.9 ps at FF), the skew including the useful skew of the routed repair; `aclk` minus `clk` at the crossing registers -4.8 ps at SS and 1.5 ps at FF; port registers at most 34.0 ps from the mean at SS in `capture` against 58.8; clock pin slew 55.0 ps at TT against 60 | `2026-12-25-release` (`make clock-report`, sign-off) |
+| routing | signals on M1 to M7, no overflow, no violation | no global overflow; every detailed route clean; routing, DRC and LVS checks pass | `2026-12-25-release` |
+| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | no pin over a limit at any corner; worst slew 318.9 ps at SS, worst load 20.03 fF against 23.04 | `2026-12-25-release` |
+| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 87.8 mW: 2.24% on VDD and 2.08% on VSS, so 2.80% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-25-release` |
+| coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches | `2026-12-25-release` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-25-release` |
+| sign-off | SIGNOFF PASS in all four modes | SIGNOFF PASS in the release form, 29 checks pass (the record check among them) and 5 have nothing to judge (frozen, antenna, rebuilt, levels, faults) | `2026-12-25-release` |
 
 How closure went is summarized in [Floorplan, Closure](doc/floorplan.rst#closure): each class of check from the first full pass to sign-off, with the run that closed it, the fix at its cause and its margin.
 
@@ -64,7 +68,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 
 ## Hand-off views
 
-`make views` builds the set that chip integration takes, and `make check-views` reads each file back. `make signoff` runs both at its end, after the sign-off, so a whole run from a clean checkout delivers them. `RUN=` names the run in the manifest.
+`make views` builds the set that chip integration takes, and `make check-views` reads each file back. `make signoff` runs both at its end, after the sign-off, so a whole run from a clean checkout delivers them. `RUN=` names the run in the manifest. The set of release 1.0 was built and checked by release run `2026-12-25-release`, whose record gives its manifest with the size and SHA-256 of each file, and the view check's lines.
 
 | file in `build/nhr/views/` | view |
 |---|---|
