@@ -438,3 +438,10 @@ named above or in its cell.
      - ``2026-12-23-full-pass``
      - none needed
      - 14.2% against 32%
+
+The release run ``2026-12-25-release``, a whole run of commit ``eab1394`` from an empty build folder, left these
+margins: setup +6.2 ps at SS, hold 9.6 ps at FF, worst slew 318.9 ps against 320 and load 20.03 fF against 23.04,
+port registers 34.0 ps from the mean against 58.8, clock pin slew 55.0 ps against 60, IR drop 2.24% at 87.8 mW
+(2.80% at 1.25 times), SLVT share 13.8% of 92,716 cells, no overflow or router violation, no judged DRC marker on
+116 of 578 windows, and LVS passing. It parted from run ``2026-12-25-whole-signoff`` at the detailed placement after
+the clock tree, and the routed repair closed it.

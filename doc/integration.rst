@@ -27,7 +27,7 @@ The crossing between ``clk`` and ``aclk`` is synchronous. It has no synchronizer
 
 In ``shift`` both ``clk`` and ``aclk`` run at 10 ns. Lockup latches at every crossing of a chain between the two trees absorb their skew.
 
-The block's trees give these insertion delays from the clock pins to the register clock pins, with extracted parasitics (run ``2026-12-25-whole-signoff``). The ``clk`` skew includes the useful skew of the routed repair, which delays the clocks of some capture registers. The chip's clock tree should balance to the mean.
+The block's trees give these insertion delays from the clock pins to the register clock pins, with extracted parasitics (release run ``2026-12-25-release``). The ``clk`` skew includes the useful skew of the routed repair, which delays the clocks of some capture registers. The chip's clock tree should balance to the mean.
 
 .. list-table::
    :header-rows: 1
@@ -40,24 +40,24 @@ The block's trees give these insertion delays from the clock pins to the registe
      - skew at FF
    * - ``clk``
      - 8,934
-     - 414.7 ps
-     - 95.3 ps
-     - 246.3 ps
-     - 68.5 ps
+     - 412.2 ps
+     - 71.0 ps
+     - 244.5 ps
+     - 51.9 ps
    * - ``aclk``
      - 111
-     - 390.7 ps
-     - 99.3 ps
-     - 242.4 ps
-     - 81.2 ps
+     - 394.9 ps
+     - 77.7 ps
+     - 243.3 ps
+     - 61.6 ps
    * - ``tck``
      - 153
-     - 108.3 ps
-     - 18.3 ps
-     - 63.8 ps
+     - 108.6 ps
+     - 18.2 ps
+     - 63.9 ps
      - 10.4 ps
 
-At the crossing registers ``aclk`` arrives 8.7 ps after ``clk`` at SS and 18.4 ps after at FF.
+At the crossing registers ``aclk`` arrives 4.8 ps before ``clk`` at SS and 1.5 ps after it at FF.
 
 Resets
 ------
@@ -118,7 +118,7 @@ Scan and BIST
 
 ``scan_mode`` is a static test-mode input. At 1 it bypasses the reset synchronizers and enables every clock gate. ``scan_en`` selects shift. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order, with lengths within five flip-flops of each other. The scan flip-flop has only an inverted output, so data inverts at each stage, and the scan-chain definition gives each chain's cells in order with their inversion. Shift runs at 100 MHz. The TAP and the reset synchronizers are not on the chains, and the macros are covered by the BIST instead.
 
-The BIST runs March C- with a solid and a checkerboard background on all 13 macros at once, at the functional clock. A run from the TAP took 5,152 ``clk`` cycles from Update-DR to ``done`` in the bench (run ``2026-12-25-whole-signoff``), on the RTL and on the final netlist. It is started either over AXI4-Lite (``BIST_CTRL``) or through the TAP (instruction ``BIST_CTRL``), and the results are read over AXI4-Lite (``BIST_STATUS``, ``BIST_RESULT``) or through the TAP (instruction ``BIST_STATUS``). The TAP has a 4-bit instruction register and IDCODE 0x1D4E5001, for the test controller's chain description. The chapter Memory BIST is the operating note, with the instruction codes, the steps of a run and the register layouts.
+The BIST runs March C- with a solid and a checkerboard background on all 13 macros at once, at the functional clock. A run from the TAP took 5,152 ``clk`` cycles from Update-DR to ``done`` in the bench (release run ``2026-12-25-release``), on the RTL and on the final netlist. It is started either over AXI4-Lite (``BIST_CTRL``) or through the TAP (instruction ``BIST_CTRL``), and the results are read over AXI4-Lite (``BIST_STATUS``, ``BIST_RESULT``) or through the TAP (instruction ``BIST_STATUS``). The TAP has a 4-bit instruction register and IDCODE 0x1D4E5001, for the test controller's chain description. The chapter Memory BIST is the operating note, with the instruction codes, the steps of a run and the register layouts.
 
 A run first holds the tracker and waits until it is idle. It overwrites every table and ends with the tracker disabled, so software must reload the tables and bring the block up again as under Resets.
 
@@ -171,17 +171,17 @@ Power was measured on the final netlist at the TT corner, with the activity of t
      - run
    * - all-macro BIST (``test=bist``)
      - start to ``done``, 6,028 ns
-     - 87.7 mW
+     - 87.8 mW
      - 57.4 mW
-     - 9.1 mW
+     - 9.3 mW
      - 1.9 mW
-     - ``2026-12-25-whole-signoff``
+     - ``2026-12-25-release``
    * - full-table change (``test=workload``)
      - three changes and the table reads between them, 4,878 ns
-     - 83.0 mW
+     - 83.2 mW
      - 57.6 mW
-     - 9.0 mW
+     - 9.1 mW
      - 1.9 mW
-     - ``2026-12-25-signed-off-database``
+     - ``2026-12-25-release``
 
-The BIST run draws more and is the workload of the drop analysis. The static drop limit at its own power is 2.4% per rail, 15.1 mV, counted from the bumps, which gives 3% at 1.25 times that power. At 87.7 mW the drop is 2.21% on VDD and 2.08% on VSS (run ``2026-12-25-whole-signoff``), so about 2.8% at 1.25 times. Drop in the package and bumps is the chip's.
+The BIST run draws more and is the workload of the drop analysis. The static drop limit at its own power is 2.4% per rail, 15.1 mV, counted from the bumps, which gives 3% at 1.25 times that power. At 87.8 mW the drop is 2.24% on VDD and 2.08% on VSS (release run ``2026-12-25-release``), so about 2.8% at 1.25 times. Drop in the package and bumps is the chip's.

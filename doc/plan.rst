@@ -415,7 +415,7 @@ Power
 
 The static drop limit is 3% per rail at 1.25 times the higher of two workloads, a full-table change or an all-macro BIST. The drop is linear in the current, so the limit at the workload's own power is 3% / 1.25 = 2.4%, or 15.1 mV of the 0.63 V supply for each of VDD and VSS. The block is one level and the bumps are the sources of the analysis, so the whole of that share belongs to the block's grid from the bumps to the cells.
 
-For this analysis an active ``fakeram_256x128`` or ``fakeram7_64x256`` counts 2.0 mW and the ``fakeram7_256x32`` 1.0 mW. Every macro is active in both workloads, so the macros count 12 x 2.0 + 1.0 = 25 mW in each, 39.7 mA at 0.63 V. The standard-cell power comes from the activity of the bench's workload and BIST runs. The plan took the full-table change as the higher workload, because it adds the hub's logic to the same macro power. Measured, the all-macro BIST draws more (86.8 against 82.1 mW in run ``2026-12-23-full-pass``, and 87.7 against 83.0 mW on the final database of run ``2026-12-25-whole-signoff``, run ``2026-12-25-signed-off-database``), so it is the workload of the analysis.
+For this analysis an active ``fakeram_256x128`` or ``fakeram7_64x256`` counts 2.0 mW and the ``fakeram7_256x32`` 1.0 mW. Every macro is active in both workloads, so the macros count 12 x 2.0 + 1.0 = 25 mW in each, 39.7 mA at 0.63 V. The standard-cell power comes from the activity of the bench's workload and BIST runs. The plan took the full-table change as the higher workload, because it adds the hub's logic to the same macro power. Measured, the all-macro BIST draws more (86.8 against 82.1 mW in run ``2026-12-23-full-pass``, and 87.7 against 83.0 mW on the final database of run ``2026-12-25-whole-signoff``, run ``2026-12-25-signed-off-database``, and 87.8 against 83.2 mW in release run ``2026-12-25-release``), so it is the workload of the analysis.
 
 Object count
 ------------

@@ -161,9 +161,20 @@ its tolerance. The figures that matter, against the previous whole run:
      - pass
      - pass
 
-At 1.25 times the BIST's power the IR drop is 2.80% on VDD against the 3% limit. The bench figures are equal to
-the previous run's: 1.79 cycles an object on the full-table change, 1.531 on one route with every object, and 5,152
-cycles for the BIST of all 13 macros.
+At 1.25 times the BIST's power the IR drop is 2.80% on VDD against the 3% limit. After the run, the power check
+alone measured the other workload, the full-table change, on this run's final database, with the workload variables
+of ``signoff/nhr.toml`` pointed at it (on cores 8 to 11)::
+
+   signoff run signoff/nhr.toml --only power -j 4 -D workload=test=workload \
+     -D workload_from=workload_start_ns -D workload_to=workload_end_ns --out build/signoff/power-workload
+
+   PASS  power        5 of 5 items passed, 512 s
+           note: activity is counted from 63944 to 68822 ns of the run's 116379
+   figures: power_mw=83.199
+
+That is 83.2 mW against 83.0 mW on the database of run ``2026-12-25-whole-signoff``, so the BIST stays the higher
+workload and the one of the drop analysis. The bench figures are equal to the previous run's: 1.79 cycles an object
+on the full-table change, 1.531 on one route with every object, and 5,152 cycles for the BIST of all 13 macros.
 
 The worst endpoints of the finished design at SS in ``func``::
 
