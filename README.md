@@ -8,7 +8,7 @@ The picture is drawn from the GDS of release run `2026-12-25-release`: trie leve
 
 ## Release 1.0
 
-Release 1.0 is commit `eab1394`, and the design is **signed off** at it. Its release run `2026-12-25-release` (run record `runs/2026-12-25-release.rst`) was a whole `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder on 8 pinned cores. Every stage ran from the RTL. The sign-off in its release form ended in SIGNOFF PASS in all four modes at the SS, TT and FF corners, with its figures judged against `runs/signoff.csv`. Every own script in the target passed, and `make views` and `make check-views` built the hand-off set and passed on every view. Setup is met at +6.2 ps at SS and hold at 9.6 ps at FF. The gate-level BIST on the final netlist, started from the TAP, passes on all 13 macros in 5,152 cycles.
+Release 1.0 is commit `eab1394`, and the design is **signed off** at it. Its release run `2026-12-25-release` (run record `2026-12-25-release`) was a whole `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder on 8 pinned cores. Every stage ran from the RTL. The sign-off in its release form ended in SIGNOFF PASS in all four modes at the SS, TT and FF corners, with its figures judged against `runs/signoff.csv`. Every own script in the target passed, and `make views` and `make check-views` built the hand-off set and passed on every view. Setup is met at +6.2 ps at SS and hold at 9.6 ps at FF. The gate-level BIST on the final netlist, started from the TAP, passes on all 13 macros in 5,152 cycles.
 
 The run took 4 hours and 1 minute. It is not a bit-for-bit repeat of the previous whole run, `2026-12-25-whole-signoff` on commit `edb6f04` (+10.9 ps setup, 8.4 ps hold): the two part at the detailed placement after the clock tree, where one cell more was mirrored, and the routed repair closed both.
 
