@@ -91,8 +91,11 @@ module nhr #(
     logic         event_ready;
     logic         walk_room;
 
+    logic         event_empty;
+    logic         window_wait;
+
     // the disable at the end of a BIST run reaches the enable a cycle late, so the input stays closed meanwhile
-    assign event_accept = ctrl_enable && !ctrl_hold && !hold_request && !bist_active && !tracker_disable && !resync_start && !resync_running && walk_room;
+    assign event_accept = ctrl_enable && !ctrl_hold && !hold_request && !bist_active && !tracker_disable && !resync_start && !resync_running && walk_room && !window_wait;
 
     nhr_evt_in u_evt_in (
         .clk(clk),
@@ -103,7 +106,8 @@ module nhr #(
         .accept(event_accept),
         .out_valid(event_valid),
         .out_data(event_data),
-        .out_ready(event_ready)
+        .out_ready(event_ready),
+        .empty(event_empty)
     );
 
     // work queue
@@ -443,7 +447,11 @@ module nhr #(
     logic [255:0] resolve_win_rdata;
 
     assign win_update = win_table[3:1] == 3'd0;
-    assign win_ready = win_update ? update_win_ready : resolve_win_ready;
+
+    // An object or route command closes the event input and waits until every event accepted before
+    // it has entered the updater's queue, so that it is queued behind them.
+    assign window_wait = win_valid && win_update;
+    assign win_ready = win_update ? update_win_ready && event_empty : resolve_win_ready;
     assign win_done = update_win_done || resolve_win_done;
     assign win_rdata = update_win_done ? {128'd0, update_win_rdata} : resolve_win_rdata;
 
@@ -642,7 +650,7 @@ module nhr #(
         .unres_rdata(unres_rdata),
         .skipped_clear(skipped_clear),
         .skipped_rdata(skipped_rdata),
-        .win_valid(win_valid && win_update),
+        .win_valid(window_wait && event_empty),
         .win_ready(update_win_ready),
         .win_write(win_write),
         .win_table(win_table[0]),

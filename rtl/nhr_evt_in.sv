@@ -10,7 +10,9 @@ module nhr_evt_in (
 
     output logic        out_valid,
     output logic [71:0] out_data,
-    input  logic        out_ready
+    input  logic        out_ready,
+
+    output logic        empty
 );
 
     logic        taken;
@@ -76,5 +78,7 @@ module nhr_evt_in (
             evt_ready <= accept && !(port_valid_next && out_valid_next && second_valid_next);
         end
     end
+
+    assign empty = !evt_ready && !port_valid && !out_valid && !second_valid;
 
 endmodule

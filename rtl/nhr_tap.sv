@@ -96,30 +96,43 @@ module nhr_tap (
     // bist status seen from tck
     logic running_sync;
     logic done_sync;
-    logic pass_sync;
+    logic pass_copy;
+    logic [12:0] fail_copy;
+    logic [103:0] first_addr_copy;
     logic [STATUS_BITS-1:0] status_capture;
 
     // no reset, so that trst_n stays a pure asynchronous reset; the synchronizer refills long
     // before the first Capture-DR
     nhr_sync #(
-        .WIDTH(3)
+        .WIDTH(2)
     ) u_status_sync (
         .clk(tck),
         .rst_n(1'b1),
-        .d({pass, done, running}),
-        .q({pass_sync, done_sync, running_sync})
+        .d({done, running}),
+        .q({done_sync, running_sync})
     );
 
-    // fail and first_addr are only stable while done is set, so they are taken only then
+    // results copy
+    // The copy follows the results until the synchronized done rises and then holds, so every capture
+    // that shows done shows one run's results. A start or core reset clears done and the results in one
+    // clk edge, which the synchronizer sees only two tck edges later.
+    always_ff @(posedge tck) begin
+        if (!done_sync) begin
+            pass_copy <= pass;
+            fail_copy <= fail;
+            first_addr_copy <= first_addr;
+        end
+    end
+
     always_comb begin
         status_capture = '0;
         status_capture[0] = running_sync;
         status_capture[1] = done_sync;
-        status_capture[2] = pass_sync;
+        status_capture[2] = done_sync && pass_copy;
         for (int k = 0; k < 13; k++) begin
-            status_capture[3 + 9 * k] = done_sync && fail[k];
+            status_capture[3 + 9 * k] = done_sync && fail_copy[k];
             for (int b = 0; b < 8; b++) begin
-                status_capture[4 + 9 * k + b] = done_sync && first_addr[8 * k + b];
+                status_capture[4 + 9 * k + b] = done_sync && first_addr_copy[8 * k + b];
             end
         end
     end

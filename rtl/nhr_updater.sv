@@ -190,7 +190,7 @@ module nhr_updater #(
         if (evt_data[2:0] == 3'd0 && evt_data[18:13] > 6'd32) begin
             event_refused = 1'b1;
         end
-        if (evt_data[2:0] == 3'd0 && evt_data[3] && (evt_data[70:61] != 10'd0 || evt_data[60:51] >= 10'(NUM_OBJECTS))) begin
+        if (evt_data[2:0] == 3'd0 && evt_data[3] && (evt_data[70:61] != 10'd0 || 11'(evt_data[60:51]) >= 11'(NUM_OBJECTS))) begin
             event_refused = 1'b1;
         end
         event_payload = {event_refused, evt_data[70:0]};
@@ -783,8 +783,8 @@ module nhr_updater #(
                         start_mask[WALK] = 1'b1;
                     end else begin
                         seq_start = 1'b1;
-                        start_mask[LINK_NEXT] = obj_word[82] && obj_word[81:72] < 10'(NUM_OBJECTS);
-                        start_mask[LINK_PREV] = obj_word[71] && obj_word[70:61] < 10'(NUM_OBJECTS);
+                        start_mask[LINK_NEXT] = obj_word[82] && 11'(obj_word[81:72]) < 11'(NUM_OBJECTS);
+                        start_mask[LINK_PREV] = obj_word[71] && 11'(obj_word[70:61]) < 11'(NUM_OBJECTS);
                         start_mask[OLD_ENDS] = !obj_word[82] || !obj_word[71];
                         start_mask[NEW_HEAD] = 1'b1;
                         start_mask[OBJ_FINAL] = 1'b1;
@@ -802,7 +802,7 @@ module nhr_updater #(
                         pass_walk = 1'b1;
                         pass_retire = 1'b1;
                     end else begin
-                        start_mask[CLEAR_CARRIED] = route_word[91] && route_word[58] && route_word[68:59] < 10'(NUM_OBJECTS) && (!event_recursive || event_kind != 3'd0 || route_word[68:59] != event_object);
+                        start_mask[CLEAR_CARRIED] = route_word[91] && route_word[58] && 11'(route_word[68:59]) < 11'(NUM_OBJECTS) && (!event_recursive || event_kind != 3'd0 || route_word[68:59] != event_object);
                         start_mask[SET_CARRIED] = event_kind == 3'd0 && event_recursive && !obj_word[92];
                         start_mask[ROUTE_WRITE] = 1'b1;
                         start_mask[WALK] = 1'b1;
@@ -1090,13 +1090,13 @@ module nhr_updater #(
                     seq_inflight <= 1'b0;
                     seq_mask[exec_step] <= 1'b0;
                     if (int'(exec_step) == NEW_HEAD) begin
-                        seq_mask[HEAD_PREV] <= route_word[79] && route_word[78:69] < 10'(NUM_OBJECTS);
+                        seq_mask[HEAD_PREV] <= route_word[79] && 11'(route_word[78:69]) < 11'(NUM_OBJECTS);
                     end
                 end
                 if (seq_register_step && (!seq_walk || walk_room || depth_skip)) begin
                     seq_mask[seq_step] <= 1'b0;
                     if (int'(seq_step) == NEW_HEAD) begin
-                        seq_mask[HEAD_PREV] <= unres_head_valid && unres_head < 10'(NUM_OBJECTS);
+                        seq_mask[HEAD_PREV] <= unres_head_valid && 11'(unres_head) < 11'(NUM_OBJECTS);
                     end
                 end
             end

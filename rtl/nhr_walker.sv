@@ -75,7 +75,7 @@ module nhr_walker #(
 
     assign room = queue_count < 4'd8;
     assign cmd_ready = room && !push_valid;
-    assign cmd_dropped = cmd_kind == 2'd3 && cmd_arg >= 10'(NUM_OBJECTS);
+    assign cmd_dropped = cmd_kind == 2'd3 && 11'(cmd_arg) >= 11'(NUM_OBJECTS);
     assign queue_push = push_valid || (cmd_valid && cmd_ready && !cmd_dropped);
     assign {head_kind, head_arg, head_depth} = queue[queue_head];
 
@@ -190,7 +190,7 @@ module nhr_walker #(
             end
             meet = paired[i] && meet;
             limit = total >= 11'(NUM_OBJECTS);
-            beyond = position[i] >= 10'(NUM_OBJECTS);
+            beyond = 11'(position[i]) >= 11'(NUM_OBJECTS);
             stop[i] = state[i] == STEP && (limit || meet || beyond);
             faulty[i] = !meet && (limit || beyond);
             route_want[i] = state[i] == ROUTE;

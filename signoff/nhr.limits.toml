@@ -87,6 +87,11 @@ max = 2.0
 figure = "bench_single_list_cycles_per_object"
 max = 2.0
 
+# a full-table change whose recursive routes have dependents and events of their own
+[[goal]]
+figure = "bench_recursive_cycles_per_object"
+max = 2.0
+
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000

@@ -94,16 +94,16 @@ reason = "start and abort requests are toggles held until the next TAP update, f
 # the BIST result registers take the names of the nets that leave u_mbist
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_done_reg", "bist_pass_reg", "bist_running_reg"]
+from = ["bist_done_reg", "bist_running_reg"]
 to = ["u_tap.u_status_sync.capture*"]
-reason = "running, done and pass are levels that stay put for a whole BIST run or until the next start"
+reason = "running and done are levels that stay put for a whole BIST run or until the next start"
 
 [[crossing]]
 scheme = "qualified"
-from = ["bist_fail[*]_reg", "bist_first_addr[*]_reg"]
-to = ["u_tap.data_shift*"]
+from = ["bist_pass_reg", "bist_fail[*]_reg", "bist_first_addr[*]_reg"]
+to = ["u_tap.pass_copy*", "u_tap.fail_copy*", "u_tap.first_addr_copy*"]
 gated_by = ["u_tap.u_status_sync.capture*"]
-reason = "fail and first_addr are stable while done is set, and the TAP captures them only behind the synchronized done"
+reason = "pass, fail and first_addr are set with done or before it, and the TAP's copy loads them only while the synchronized done is clear and holds them while it is set"
 
 # tester ports, at 100 MHz in every mode
 [[timing.port]]
