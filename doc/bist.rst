@@ -62,7 +62,7 @@ The TAP has a 4-bit instruction register. Its data registers shift least signifi
 A run is started and read in four steps:
 
 1. Shift instruction ``BIST_CTRL`` into the instruction register and pass through Update-IR.
-2. Shift 01 (bit 0 set) into the data register and pass through Update-DR. The request reaches the core three to four ``clk`` cycles later.
+2. Shift 01 (bit 0 set) into the data register and pass through Update-DR. The request reaches the core three to four ``clk`` cycles after the rising edge of ``tck`` that leaves Update-DR.
 3. Shift instruction ``BIST_STATUS``, then capture and shift its data register until bit 1 (``done``) reads 1.
 4. Read the results from the same 120 bits.
 
@@ -82,7 +82,7 @@ A run is started and read in four steps:
    * - 11 + 9k to 4 + 9k
      - first failing row of macro k
 
-The status reaches the TAP through a two-stage synchronizer on ``tck``, so it lags the core by up to three ``tck`` periods. The fail flags and rows are captured only while the synchronized ``done`` is set, and read as zero otherwise, because they change during a run. A macro that passed reads fail 0 and row 0. A failed macro gives the first row at which any of its reads mismatched.
+``running`` and ``done`` reach the TAP through a two-stage synchronizer on ``tck``, so they lag the core by up to three ``tck`` periods. The TAP keeps a copy of ``pass``, the 13 fail flags and the first failing rows, which follows the core's values while the synchronized ``done`` is clear and holds them while it is set. A capture shows ``pass``, the fail flags and the rows only while the synchronized ``done`` is set, and zero otherwise. A capture that shows ``done`` therefore shows the pass flag and results of one completed run. This holds at the start of a run and at a core reset too, where the core clears ``done`` and the results on the same ``clk`` edge. A macro that passed reads fail 0 and row 0. A failed macro gives the first row at which any of its reads mismatched.
 
 Running over AXI4-Lite
 ----------------------
@@ -119,16 +119,24 @@ Abort and reset
 
    * - event
      - effect on a run
-   * - ``BIST_CTRL`` bit 1, or Update-DR of ``BIST_CTRL`` with bit 1 set
-     - ends any run at once
+     - the run ends at ``clk`` edge
+   * - ``BIST_CTRL`` bit 1 over AXI4-Lite
+     - ends any run
+     - 4, counting the rising ``aclk`` edge that completes the write's handshake as edge 0
+   * - Update-DR of ``BIST_CTRL`` with bit 1 set
+     - ends any run
+     - 4 or 5 after the rising edge of ``tck`` that leaves Update-DR
    * - ``aresetn``
      - ends a run started over AXI4-Lite
+     - 6 to 9 after ``aresetn`` falls at its pin
    * - ``trst_n``
      - ends a run started from the TAP
+     - 3 or 4 after ``trst_n`` falls at its pin
    * - ``rst_n``
      - ends any run and clears ``done``, the results and the run count
+     - 4 or 5 after ``rst_n`` falls at its pin
 
-An aborted run ends within a few cycles with the tracker disabled and ``done`` clear. The results registered so far are left in place but are not valid. A start and an abort in the same cycle are taken as an abort, and a start while a run is in progress is ignored. A TAP request reaches the core through a synchronizer and an edge detector. Requests are ignored while ``trst_n`` is asserted and for a few cycles after a core reset, because ``trst_n`` clears the request toggles and a core reset clears the synchronizer.
+At that edge ``running`` clears and the macros return to the core. The tracker is disabled on the next edge, or on the same edge for ``rst_n``, and ``done`` stays clear. The ranges allow for a first synchronizer stage that takes the change one edge late, and for ``aresetn`` also for the phase of ``aclk``. The results registered so far are left in place but are not valid. A start and an abort in the same cycle are taken as an abort, and a start while a run is in progress is ignored. A TAP request reaches the core through a synchronizer and an edge detector. Requests are ignored while ``trst_n`` is asserted, because ``trst_n`` clears the request toggles. A core reset clears the synchronizer, so a request is lost if the rising edge of ``tck`` that leaves Update-DR comes before the core leaves reset, at the fourth or fifth ``clk`` edge after ``rst_n`` rises at its pin. A request whose edge comes after the fifth is taken.
 
 After a run
 -----------
@@ -169,7 +177,7 @@ A start holds the tracker and waits until it is idle. The sequencer then selects
 
 Addresses run over 256 rows. The 64-row macros are enabled only for rows below 64, so they see the same elements in the same order over their own rows.
 
-A read is compared two cycles after it is issued. In the cycle that the macro drives its output, the data is compared with the expected pattern and folded into groups of 16 bits, which are registered in the macro's channel. Within a group the expected bit only selects whether the even or the odd bits must be all ones or all zeros, so the pattern reaches one gate per group rather than every data bit. In the next cycle the groups are combined and the macro's result register is updated. The first mismatch sets the fail flag and stores the row. Later mismatches leave the row as it is. The group registers load only while a read is being compared, so they hold still outside a run. ``running``, ``done`` and ``pass`` are each driven by a register of their own, so every input of the TAP's status synchronizer comes from one flip-flop.
+A read is compared two cycles after it is issued. In the cycle that the macro drives its output, the data is compared with the expected pattern and folded into groups of 16 bits, which are registered in the macro's channel. Within a group the expected bit only selects whether the even or the odd bits must be all ones or all zeros, so the pattern reaches one gate per group rather than every data bit. In the next cycle the groups are combined and the macro's result register is updated. The first mismatch sets the fail flag and stores the row. Later mismatches leave the row as it is. The group registers load only while a read is being compared, so they hold still outside a run. ``running`` and ``done`` are each driven by a register of their own, so each input of the TAP's status synchronizer comes from one flip-flop.
 
 Checking the result path
 ------------------------

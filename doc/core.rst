@@ -121,7 +121,7 @@ A software trie command is accepted when no other is pending. In the next free c
 Updater
 -------
 
-The updater queue holds 16 entries in arrival order. A result at cycle 10 enters first, in its reserved entry. An event and a window command for the object or route table use unreserved entries only, and each needs two free entries so that a resolver issue in the same cycle still has one. A window command is taken before an event in the same cycle. An event whose parity, kind, length or recursive value field is wrong, or whose recursive next-hop object is at or above ``NUM_OBJECTS``, enters the queue as refused and is counted when it executes. The head entry is also held in a register of its own. It is loaded in each cycle with the entry that will be at the head in the next cycle, from the write of that cycle where there is one, so execution starts from a register and no operation takes an extra cycle.
+The updater queue holds 16 entries in arrival order. A result at cycle 10 enters first, in its reserved entry. An event and a window command for the object or route table use unreserved entries only, and each needs two free entries so that a resolver issue in the same cycle still has one. A window command is offered to the updater only once the event input is empty, so it never meets an event in the same cycle. An event whose parity, kind, length or recursive value field is wrong, or whose recursive next-hop object is at or above ``NUM_OBJECTS``, enters the queue as refused and is counted when it executes. The head entry is also held in a register of its own. It is loaded in each cycle with the entry that will be at the head in the next cycle, from the write of that cycle where there is one, so execution starts from a register and no operation takes an extra cycle.
 
 The entries execute in order through a pipeline. The issue stage reads the tables that the entry needs, the read data is registered at the bank outputs one cycle later into one of three capture slots, and the oldest slot executes. The slots form a ring with a one-hot head, so the slot that leaves is freed by moving the head and no word is copied between slots. In the rest of this chapter slot 0 means the executing slot. Slot 0 writes at most one object word and one route word and may push a swap and a walk. A new entry issues only if a slot is certain to be free when its data arrives, and only if no entry in flight will write an object or route that it reads. An issue also waits while slot 0 writes the bank it would read, or while a fresh result may write it in cycle 10. The issue stage asks for its banks before the hazard compare has settled, which keeps the compare off the path into the resolver's dequeue. A read that the compare then cancels costs one bank cycle. No read is asked while slot 0 waits for walk queue room, so a cancelled read cannot be repeated while the walker needs the bank.
 
@@ -204,7 +204,7 @@ A mark command reads the named object once and marks it. A mark of a number at o
 Ordering and hazard rules
 -------------------------
 
-1. The updater executes entries in arrival order. A result is ordered at cycle 10, an event when it leaves the input buffer, a window command when it is accepted. A result written on the fast path takes effect at cycle 10, ahead of older entries that do not touch its object (rule 3).
+1. The updater executes entries in the order in which they enter its queue. A result enters at cycle 10 and an event when it leaves the input buffer. Events enter in the order of their acceptance on the event bus. An object or route window command enters behind every event accepted up to the bound given in Interface, Window, and ahead of every later event. A result written on the fast path takes effect at cycle 10, ahead of older entries that do not touch its object (rule 3).
 2. An entry does not read an object or route that an older entry in flight will write. Older writes therefore always reach the table before a younger read of the same entry.
 3. A fast write replaces the whole object word with the copy read in cycle 8 and the new adjacency. It is correct when no write reaches the object between the re-read and cycle 10, no operation that read the object before cycle 10 writes it afterwards, no older entry has yet to read or write the object, and the route has not been written since cycle 8. The checks of the Resolver section give each of these, as follows.
 
@@ -244,7 +244,7 @@ Meeting requests
    * - Same object dequeued again while its first result is queued
      - Both results execute in order, each on the table as the previous one left it.
    * - Window write to an object or route and a hardware update of the same entry
-     - Both execute in arrival order as whole-word writes.
+     - Both execute in queue order as whole-word writes. An event's place is set by its acceptance on the event bus and the window write's by the bound in Interface, Window.
    * - Window trie access and a lookup
      - The access uses the dequeue bubble and never shares a macro cycle with a lookup.
    * - ``WALK`` command and an updater walk push in the same cycle
@@ -280,7 +280,7 @@ Control
    * - resync
      - Every object is marked at depth 0. Events are not accepted from the cycle of the resync write until the core is idle again. The idle flag is ignored in the cycle after the write, because the work queue shows the marks only two cycles after it. Each object dequeued during the resync sends one swap, changed or not. An object marked again by a recursive walk during the resync sends a swap for each lookup.
    * - BIST requested
-     - The event input is closed first. The run starts only after a cycle in which the core was idle, ``evt_ready`` was low and no walk or window command was offered or in progress, and only if none is offered in the cycle of the start, so no work can enter behind the idle flag. While the run is active no object is dequeued, no walk starts and a ``WALK`` command waits, so no unit reads the test patterns. The event input also stays closed in the cycle after the run ends, before the disable has cleared the enable bit.
+     - The event input is closed first. The run starts only after a cycle in which the core was idle, ``evt_ready`` was low and no walk or window command was offered or in progress, and only if none is offered in the cycle of the start, so no work can enter behind the idle flag. While the run is active no object is dequeued, no walk starts and a ``WALK`` command waits, so no unit reads the test patterns. A ``WALK`` command that waits for a run is carried out after it, on the patterns that the run leaves, so software must not write ``WALK`` while ``STATUS`` [2] (BIST running) is set. The event input also stays closed in the cycle after the run ends, before the disable has cleared the enable bit.
 
 ``STATUS.idle`` is registered from the work queue, resolver, updater, walker, swap queue and event input, and includes an event taken in the previous cycle.
 

@@ -105,18 +105,18 @@ Pins
      - ``evt_valid``, ``evt_data[71:0]``, ``evt_ready``, ``swp_valid``, ``swp_data[47:0]``, ``swp_ready``
      - from west to east ``evt_data[0]`` to ``evt_data[71]``, ``swp_data[0]`` to ``swp_data[47]``, then ``evt_valid``, ``evt_ready``, ``swp_valid``, ``swp_ready``
    * - west
-     - ``aclk``, ``aresetn``, ``axi_*``, ``tck``, ``trst_n``, ``tap_*``
+     - ``axi_*``, ``tck``, ``trst_n``, ``tap_*``
      - given in the floorplan chapter
    * - south
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - ``clk`` and ``rst_n`` at the centre
+     - ``aclk``, ``aresetn``, ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``aresetn``, ``aclk``, ``clk``, ``rst_n``, ``scan_en`` and ``scan_mode`` from west to east at the centre, ``clk`` on the centre line, and the scan ends spread along the edge
 
 Pins are 0.024 by 0.384 um, on M5 on the north and south edges and on M4 on the west edge. The north edge carries 124 pins over 325 um, an average pitch of about 2.6 um. The order matches the neighbours' pins, so the two wide buses cross the channel without turns. The buses are registered under their pins, and their outside budgets are 0.530 ns for the event bus and 0.470 ns for the swap bus.
 
 Scan and BIST
 -------------
 
-``scan_mode`` is a static test-mode input. At 1 it bypasses the reset synchronizers and enables every clock gate. ``scan_en`` selects shift. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order, with lengths within five flip-flops of each other. The scan flip-flop has only an inverted output, so data inverts at each stage, and the scan-chain definition gives each chain's cells in order with their inversion. Shift runs at 100 MHz. The TAP and the reset synchronizers are not on the chains, and the macros are covered by the BIST instead.
+``scan_mode`` is a static test-mode input. At 1 it bypasses the reset synchronizers. ``scan_en`` selects shift and is the test enable of the block's only clock gate, the BIST compare gate, so it opens that gate in shift. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order, with lengths within five flip-flops of each other. The scan flip-flop has only an inverted output, so data inverts at each stage, and the scan-chain definition gives each chain's cells in order with their inversion. Shift runs at 100 MHz. The TAP and the reset synchronizers are not on the chains, and the macros are covered by the BIST instead.
 
 The BIST runs March C- with a solid and a checkerboard background on all 13 macros at once, at the functional clock. A run from the TAP took 5,152 ``clk`` cycles from Update-DR to ``done`` in the bench (release run ``2026-12-25-release``), on the RTL and on the final netlist. It is started either over AXI4-Lite (``BIST_CTRL``) or through the TAP (instruction ``BIST_CTRL``), and the results are read over AXI4-Lite (``BIST_STATUS``, ``BIST_RESULT``) or through the TAP (instruction ``BIST_STATUS``). The TAP has a 4-bit instruction register and IDCODE 0x1D4E5001, for the test controller's chain description. The chapter Memory BIST is the operating note, with the instruction codes, the steps of a run and the register layouts.
 

@@ -115,12 +115,12 @@ Ports
      - in
      - 1
      - ``clk``
-     - scan shift enable
+     - scan shift enable, also the test enable of the clock gate
    * - ``scan_mode``
      - in
      - 1
      - static
-     - test mode: bypasses the reset synchronizers and enables the clock gates
+     - test mode: bypasses the reset synchronizers
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - 16
@@ -130,7 +130,7 @@ Ports
 Event word
 ----------
 
-An event is accepted in a cycle in which ``evt_valid`` and ``evt_ready`` are both high. ``evt_data`` must not change while ``evt_valid`` is high and ``evt_ready`` is low.
+An event is accepted in a cycle in which ``evt_valid`` and ``evt_ready`` are both high. ``evt_data`` must not change while ``evt_valid`` is high and ``evt_ready`` is low. ``evt_valid`` may fall before the event is accepted, and the event is then not taken.
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +166,10 @@ Kinds
 ~~~~~
 
 Route update
-  The route entry is read, its prefix, length, adjacency and recursive fields are written and its list head and tail are kept (valid is set). For a recursive update the named object's current adjacency is read and written into the route. If the old entry was recursive and this update is direct or names another object, the carried route of the old next-hop object is cleared. The named object's carried route is set to this route. A walk of depth 0 is then pushed for the route.
+  The route entry is read, its prefix, length, adjacency and recursive fields are written and its list head and tail are kept (valid is set). For a recursive update the named object's current adjacency is read and written into the route. If the old entry was recursive and this update is direct or names another object, the old next-hop object's carried route is cleared if it is this route. The named object's carried route is set to this route. A walk of depth 0 is then pushed for the route.
 
 Withdrawal
-  The route entry is read and its valid bit is cleared. If it was recursive, the carried route of its next-hop object is cleared. Its list is walked with depth 0. Objects on it keep their old adjacency until software removes the prefix from the trie and their lookup gives a new result, because the trie, not the route entry, decides resolution.
+  The route entry is read and its valid bit is cleared. If it was recursive, its next-hop object's carried route is cleared if it is this route. Its list is walked with depth 0. Objects on it keep their old adjacency until software removes the prefix from the trie and their lookup gives a new result, because the trie, not the route entry, decides resolution.
 
 Walk of one route
   The route's list is walked with depth 0 and every object on it is marked. Nothing is written.
@@ -182,7 +182,7 @@ Withdrawal does not change the trie. Software keeps the trie and the route table
 Swap word
 ---------
 
-A swap is sent for each dequeued object whose resolving route or adjacency changes, and for every valid object during a resync. ``swp_data`` is stable while ``swp_valid`` is high and ``swp_ready`` is low.
+A swap is sent for each dequeued object whose resolving route or adjacency changes, and for every valid object during a resync. ``swp_valid`` stays high, and ``swp_data`` stable, until the word is taken.
 
 .. list-table::
    :header-rows: 1
@@ -289,16 +289,16 @@ A pointer at level 6 is treated as empty. A lookup reads level 0, then follows p
 Resolution of an object
 -----------------------
 
-A dequeued object gets its route from the trie and, when resolved, its adjacency from that route's entry at the time of the write. The trie alone decides resolution, so a leaf resolves the object to its route whether or not the route's valid bit is set, and a withdrawn route keeps its dependents until software removes its prefix (Withdrawal). An unresolved object is stored with route and adjacency zero and the resolved flag clear. If route, adjacency or the resolved flag differs from the object word, the object is written and a swap is sent. If the route changed, the object is unlinked from the old route's list (or from the unresolved list) and linked at the head of the new route's list (or of the unresolved list), and ``moved`` is set. If the object carries a recursive route, that route's adjacency is rewritten with the object's new adjacency (or kept when the object becomes unresolved), and a walk of depth + 1 is pushed for it when depth is below 3. At depth 3 the walk is not pushed, ``DEPTH_SKIPS`` counts, and the route is latched in ``SKIPPED_ROUTE`` if that register is empty.
+A dequeued object gets its route from the trie and, when resolved, its adjacency from that route's entry at the time of the write. The trie alone decides resolution, so a leaf resolves the object to its route whether or not the route's valid bit is set, and a withdrawn route keeps its dependents until software removes its prefix (Withdrawal). An unresolved object is stored with route and adjacency zero and the resolved flag clear. If the resolved flag differs from the object word, or the object is resolved and its route or adjacency differs from the word, the object is written and a swap is sent. The route and adjacency of a word with resolved clear are not compared. If the route changed, the object is unlinked from the old route's list (or from the unresolved list) and linked at the head of the new route's list (or of the unresolved list), and ``moved`` is set. If the object carries a recursive route, that route's adjacency is rewritten with the object's new adjacency (or kept when the object becomes unresolved), and a walk of depth + 1 is pushed for it when depth is below 3. At depth 3 the walk is not pushed, ``DEPTH_SKIPS`` counts, and the route is latched in ``SKIPPED_ROUTE`` if that register is empty.
 
-An object marked again while pending keeps the smaller depth. A mark of a pending object is counted in ``MARKS_SUPPRESSED``. A mark and a dequeue of the same object in one cycle leave it pending, so it is looked up again. That mark is not counted as suppressed, and the object keeps the smaller of its old depth and the mark's depth.
+An object marked again while pending keeps the smaller depth. A mark of a pending object is counted in ``MARKS_SUPPRESSED``, and the marks of a resync are not counted. A mark and a dequeue of the same object in one cycle leave it pending, so it is looked up again. That mark is not counted as suppressed, and the object keeps the smaller of its old depth and the mark's depth.
 
 A walk stops at the end of the list, where the link's valid bit is clear. A walk in which ``NUM_OBJECTS`` objects have been read, over both lanes, and another valid link follows is stopped and counted in ``LIST_ERRORS``. A list that holds every object is therefore walked without error. A valid link that names no object also stops the walk and is counted in ``LIST_ERRORS``.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Address bits 1 and 0 are ignored, so an access selects the whole word that holds its address. Writes honour ``axi_wstrb``. A read of an unmapped address returns zero with OKAY, and a write to it is ignored with OKAY. ``RO`` registers ignore writes. Counters are 32 bits, stop at their maximum and clear on a write of any value. An event counted in the cycle of the clearing write is kept, so the counter reads 1 afterwards. Registers marked ``clk`` are held in the core domain and read across the synchronous crossing. While the core is in reset, as seen after its reset synchronizer, an access to them returns SLVERR and has no effect.
+Registers are 32 bits wide at word addresses. Address bits 1 and 0 are ignored, so an access selects the whole word that holds its address. Writes honour ``axi_wstrb``, and a write with every ``axi_wstrb`` bit clear has no effect. A ``WIN_CMD`` write runs with its unwritten bytes taken from ``WIN_CMD``, and a ``WALK`` write takes its unwritten bytes as zero. A read of an unmapped address returns zero with OKAY, and a write to it is ignored with OKAY. ``RO`` registers ignore writes. Counters are 32 bits, stop at their maximum and clear on a write with any strobe set. An event counted in the cycle of the clearing write is kept, so the counter reads 1 afterwards. Registers marked ``clk`` are held in the core domain and read across the synchronous crossing. While the core is in reset, as seen after its reset synchronizer, an access to them returns SLVERR and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -314,15 +314,15 @@ Registers are 32 bits wide at word addresses. Address bits 1 and 0 are ignored, 
    * - 0x004
      - ``CTRL``
      - RW, clk
-     - [0] enable, [1] hold, [2] resync (write 1 with enable rising from 0 to 1, reads 0)
+     - [0] enable, [1] hold, [2] resync (ignored unless the same write raises enable from 0 to 1, reads 0)
    * - 0x008
      - ``STATUS``
      - RO, clk
-     - [0] enabled, [1] idle (no pending object, walk, update, lookup or swap), [2] BIST running, [3] resync running, [4] window busy
+     - [0] enabled, [1] idle (no pending object, walk, update, lookup or swap), [2] BIST running, [3] resync running (from the resync write until the core is next idle), [4] window busy
    * - 0x00C
      - ``WALK``
      - WO, clk
-     - [8:0] route, [31:30] command: 1 walk route with depth 0, 2 walk the unresolved list, 3 mark object [9:0] with depth 0; command 0 is ignored. The write response is sent once the command is taken, which waits while the walk queue is full
+     - [8:0] route, [31:30] command: 1 walk route with depth 0, 2 walk the unresolved list, 3 mark object [9:0] with depth 0; command 0 is ignored. The write response is sent once the command is taken, which waits while the walk queue is full. A command that waits for a BIST run is carried out after it, on the patterns that the run leaves, so software must not write ``WALK`` while ``STATUS`` [2] (BIST running) is set
    * - 0x010
      - ``UNRES_LIST``
      - RW, clk
@@ -330,7 +330,7 @@ Registers are 32 bits wide at word addresses. Address bits 1 and 0 are ignored, 
    * - 0x014
      - ``SKIPPED_ROUTE``
      - RW, clk
-     - [8:0] first route whose walk was skipped at depth 3, [31] valid; a write clears it, and a skip in the cycle of the clearing write is latched
+     - [8:0] first route whose walk was skipped at depth 3, [31] valid; a write clears [31] and leaves [8:0], and a skip in the cycle of the clearing write or in the next is not latched
    * - 0x020
      - ``EVT_ACCEPTED``
      - counter, clk
@@ -387,7 +387,7 @@ Window
 
 Tables for ``WIN_CMD``: 0 object table (row = object, 0 to ``NUM_OBJECTS`` - 1), 1 route table (row = route, 0 to 511), 2 trie level 0 (row 0 to 255), 3 to 8 trie levels 1 to 6 (row 0 to 63). A read fills the staging buffer from the table word, with the word in the low bits and zeros above its width. A write stores the low bits of the staging buffer. An access with a reserved table or an out-of-range row returns SLVERR and has no effect. While a BIST run is in progress, a ``WIN_CMD`` write returns SLVERR and has no effect.
 
-Object and route table accesses pass through the updater's queue, so they are ordered after every update already accepted and before every later one. A trie access waits for a dequeue bubble. A window write to an object or route word replaces the whole word, links included. Software must only change list links or the trie while the tracker is held and ``STATUS.idle`` is set.
+Object and route table accesses pass through the updater's queue. With the rising ``aclk`` edge that completes the ``WIN_CMD`` write's handshake (the later of its address and data handshakes) counted as ``clk`` edge 0, every event accepted on or before ``clk`` edge 4 is queued ahead of the command. ``evt_ready`` is low from edge 4 until the command is queued, so every later event is queued after it. A trie access waits for a dequeue bubble. A window write to an object or route word replaces the whole word, links included. Software must only change list links or the trie while the tracker is held and ``STATUS.idle`` is set.
 
 Control
 ~~~~~~~
@@ -420,7 +420,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that loads 0001 (I
      - 2 bits: Update-DR with bit 0 set starts a run, with bit 1 set aborts it
    * - ``BIST_STATUS``
      - 0011
-     - 120 bits, captured in Capture-DR: [0] running, [1] done, [2] all pass, then for k = 0 to 12 bit 3+9k (fail) and bits 11+9k:4+9k (first failing address); fail and address read as zero while done is clear
+     - 120 bits, captured in Capture-DR: [0] running, [1] done, [2] all pass, then for k = 0 to 12 bit 3+9k (fail) and bits 11+9k:4+9k (first failing address); pass, fail and address are those of one completed run and read as zero while done is clear
    * - ``BYPASS``
      - 1111
      - 1 bit

@@ -377,7 +377,7 @@ Clocks, resets and modes
 
 Each domain has its own reset. ``rst_n`` and ``aresetn`` each pass through a reset synchronizer of three plain flip-flops, which synchronizes both assertion and release, so a reset reaches the data inputs of the synchronous-reset flip-flops only on a clock edge and that path is timed like any other. ASAP7's scan flip-flops have no asynchronous reset, which is why the flip-flops behind both resets use synchronous reset. In ``scan_mode`` the synchronizers are bypassed so that the reset is controllable from the port.
 
-The raw assertion is taken at the first or second edge, depending on where it falls, and passes three stages, so the first register takes its reset value four or five edges after the port falls. A pulse of L cycles keeps the synchronized reset low for at least L - 1 cycles. Two cycles would be enough for the logic behind it, one to open the clock gates (the reset forces their enable) and one to load the reset values, and the ``aclk`` side needs the level across one ``aclk`` edge, which is also two cycles. The minimum lengths in Interface, Resets (8 ``clk`` cycles and 4 ``aclk`` cycles) leave the synchronized reset at least 7 cycles of its own clock.
+The raw assertion is taken at the first or second edge, depending on where it falls, and passes three stages, so the first register takes its reset value four or five edges after the port falls. A pulse of L cycles keeps the synchronized reset low for at least L - 1 cycles. Two cycles would be enough. The ``clk`` logic loads its reset values on one edge, and that edge also closes the only clock gate, whose enable is reset to 0. The ``aclk`` side needs the level across one ``aclk`` edge, which takes two cycles. The minimum lengths in Interface, Resets (8 ``clk`` cycles and 4 ``aclk`` cycles) leave the synchronized reset at least 7 cycles of its own clock.
 
 The TAP controller and instruction register are built from non-scan flip-flops that take ``trst_n`` directly as an asynchronous reset. The TAP then resets with ``tck`` stopped and follows TMS from the first ``tck`` edge after release. Only the TAP signals that enter the ``clk`` domain are synchronized, by ``nhr_sync``.
 
