@@ -399,7 +399,7 @@ The unresolved list's head and tail are held in registers that a core reset clea
 BIST
 ~~~~
 
-A start, over AXI4-Lite or from the TAP, holds the tracker and waits for it to be idle,  then runs March C- on all 13 macros and ends with the tracker disabled. Every table must be written again afterwards. ``BIST_STATUS.done`` and the results stay until the next start or a core reset. An abort, or the reset of the interface that started the run, ends the run at once with the tracker disabled and ``done`` clear. A core reset aborts any run. While ``BIST_CTRL.inject`` is set, every read of the inject row of the inject macro during a run counts as a mismatch, so that macro fails with the inject row as its first failing row unless a real fault comes first. This checks the comparators and the result path without a faulty macro, and a run with inject clear tests the macros themselves. A start while a run is in progress is ignored, and starts from both interfaces in one cycle begin one run, owned by the TAP. Where an enable write meets the disable at the end of a run in one cycle, the tracker ends disabled.
+A start, over AXI4-Lite or from the TAP, holds the tracker and waits for it to be idle,  then runs March C- on all 13 macros and ends with the tracker disabled. Every table must be written again afterwards. ``BIST_STATUS.done`` and the results stay until the next start or a core reset. An abort, or the reset of the interface that started the run, ends the run within the bounds that Memory BIST, Abort and reset, gives, with the tracker disabled and ``done`` clear. A core reset aborts any run. While ``BIST_CTRL.inject`` is set, every read of the inject row of the inject macro during a run counts as a mismatch, so that macro fails with the inject row as its first failing row unless a real fault comes first. This checks the comparators and the result path without a faulty macro, and a run with inject clear tests the macros themselves. A start while a run is in progress is ignored, and starts from both interfaces in one cycle begin one run, owned by the TAP. Where an enable write meets the disable at the end of a run in one cycle, the tracker ends disabled.
 
 TAP
 ---

@@ -104,7 +104,7 @@ The rules below close the hazards found in review. The chapter on the core gives
 - A relink starts only while no walk is in progress. It raises its wait only when it is the oldest operation in the updater, and while it waits the walker starts no new walk. Walks never wait for the updater, so the wait always ends.
 - The resolver reserves one entry of the updater queue for every object it issues, the new one included. The reservation is released when the result is written from the fresh copy or needs no write. Events and software writes take only unreserved entries and wait otherwise. The resolver therefore never produces a result that finds no room.
 - Object bank priority is updater, resolver, walker, software. Route bank priority is the resolver's route stage, which cannot stall, then updater, walker, software. The write in step 6 takes the updater's slot ahead of queued operations in its cycle. Trie levels are read by the resolver alone, and software takes a dequeue bubble.
-- The event input is not ready while the core is in reset, while the tracker is disabled or held, during BIST, or while the walk queue is full.
+- The event input is not ready while the core is in reset, while the tracker is disabled or held, during BIST or a resync, while the walk queue is full, or while an object or route window command waits to enter the updater's queue.
 - Software changes list links or the trie only while the tracker is held and idle. Interface gives the outcome wherever software and hardware reach one entry in one cycle.
 - After a core reset, and after every BIST run or aborted run, the tracker is disabled. The tables survive a core reset, but the work derived from them, and the unresolved list's head and tail, do not. Software checks or rewrites the tables, writes ``UNRES_LIST`` and then sets enable, with a resync where the tables were kept.
 - A BIST start, from the TAP or over AXI4-Lite, holds the tracker and waits until no pending object, walk, update or swap is left. The run then takes every macro.
