@@ -206,14 +206,28 @@ Runs
        backlog, which is stale. Every object, the tables and the counters are checked against the
        model.
      -
+   * - ``+test=recursive``
+     - 768 objects, two on each of the direct routes 0 to 307 and of the recursive routes 308 to
+       383. The next-hop object of every recursive route is an object of a direct route, and 19 of
+       them are placed in each object bank. One full-table change in random order with ``swp_ready``
+       high: an update with a new adjacency for every direct route and, for every recursive route,
+       a recursive update that names its present next-hop object. The dependents of a recursive
+       route are therefore walked for its own event and again when its next-hop object changes.
+       Routes are numbered densely from 0, as the throughput budget of the Core chapter assumes,
+       so the two route banks share the route accesses evenly. Routes 0 to 255 fill the 64 nodes
+       of trie level 1, so routes from 256 take /12 prefixes at nibbles 4 to 7 in the blocks of
+       routes 0 to 127, which no object of those blocks reaches. Every swap, the full tables and
+       the counters are checked. Depths are not compared, because a dependent that is still
+       pending from its route's walk keeps depth 0 when the next-hop walk marks it again.
+     - ``recursive_cycles_per_object``
 
 Figures
 -------
 
 Each figure is printed as a ``FIGURE`` line. Sign-off takes ``cycles`` from the workload run and
-holds ``cycles_per_object``, ``single_list_cycles_per_object`` and ``mbist_cycles`` to their
-limits as goals. The bench itself fails a run only on ``walk_swap_latency_cycles`` and on the
-walk latency of ``lanes``. The power
+holds ``cycles_per_object``, ``recursive_cycles_per_object``, ``single_list_cycles_per_object``
+and ``mbist_cycles`` to their limits as goals. The bench itself fails a run only on
+``walk_swap_latency_cycles`` and on the walk latency of ``lanes``. The power
 analysis takes the window between ``workload_start_ns`` and ``workload_end_ns``.
 
 .. list-table::
@@ -231,6 +245,11 @@ analysis takes the window between ``workload_start_ns`` and ``workload_end_ns``.
      - ``workload``
      - worst of the three full-table changes, from the first event accepted to the last swap
        taken, divided by 768
+     - 2.0
+   * - ``recursive_cycles_per_object``
+     - ``recursive``
+     - the full-table change whose recursive routes have dependents, from the first event accepted
+       to the last swap taken, divided by 768
      - 2.0
    * - ``workload_start_ns``, ``workload_end_ns``
      - ``workload``

@@ -3605,12 +3605,133 @@ module nhr_tb;
     check_counters("lanes counters", walk_tolerance());
   endtask
 
+  // recursive routes with dependents
+
+  localparam int RECURSIVE_DIRECT_ROUTES = 308;
+  localparam int RECURSIVE_ROUTES = 76;
+
+  // the bench's own generator, so that +seed changes the order
+  function void shuffle_seeded(ref int items[$]);
+    for (int i = items.size() - 1; i > 0; i--) begin
+      int j;
+      int kept;
+      j = random_below(i + 1);
+      kept = items[i];
+      items[i] = items[j];
+      items[j] = kept;
+    end
+  endfunction
+
+  // Level 1 of the trie has 64 nodes, which routes 0 to 255 fill. Routes from 256 therefore take
+  // /12 prefixes at nibbles 4 to 7 of the blocks of routes 0 to 127, which the addresses of those
+  // blocks' /8 routes never reach.
+  function void add_table_route(int r, bit [19:0] adj);
+    bit [31:0] prefix;
+    if (r < 256) begin
+      add_route(r, adj);
+      return;
+    end
+    prefix = {8'(16 + (r - 256) / 4), 4'(4 + r % 4), 20'h0};
+    model.routes[r] = '0;
+    model.routes[r].prefix = prefix;
+    model.routes[r].length = 6'd12;
+    model.routes[r].adj = adj;
+    model.routes[r].valid = 1;
+    model.add_prefix(prefix, 12, r);
+  endfunction
+
+  function bit [31:0] address_in_table_route(int r);
+    bit [31:0] bits;
+    if (r < 256) begin
+      return address_in_route(r);
+    end
+    bits = next_random();
+    return {8'(16 + (r - 256) / 4), 4'(4 + r % 4), bits[19:0]};
+  endfunction
+
+  task automatic test_recursive();
+    int objects[$];
+    int routes[$];
+    int per_bank[4];
+    int carriers;
+    int route_rows;
+    real figure;
+    watchdog_cycles = 200000;
+    swap_ready_percent = 100;
+
+    // direct routes 0 to 307 and recursive routes 308 to 383, two objects each
+    route_rows = RECURSIVE_DIRECT_ROUTES + RECURSIVE_ROUTES;
+    for (int r = 0; r < route_rows; r++) begin
+      add_table_route(r, round_adj(r, 0));
+    end
+    for (int o = 0; o < NUM_OBJECTS; o++) begin
+      objects.push_back(o);
+    end
+    shuffle_seeded(objects);
+    for (int i = 0; i < NUM_OBJECTS; i++) begin
+      route_of[objects[i]] = i / 2;
+      add_object(objects[i], address_in_table_route(i / 2));
+    end
+
+    // next hops are direct-route objects, 19 in each object bank
+    carriers = 0;
+    for (int i = 0; i < 2 * RECURSIVE_DIRECT_ROUTES && carriers < RECURSIVE_ROUTES; i++) begin
+      int bank;
+      int q;
+      bank = objects[i] % 4;
+      if (per_bank[bank] == RECURSIVE_ROUTES / 4) begin
+        continue;
+      end
+      per_bank[bank]++;
+      q = RECURSIVE_DIRECT_ROUTES + carriers;
+      model.routes[q].recursive = 1;
+      model.routes[q].next_hop = 10'(objects[i]);
+      carriers++;
+    end
+    check(carriers == RECURSIVE_ROUTES, $sformatf("recursive set-up: %0d next hops placed", carriers));
+    bring_up(route_rows);
+    for (int o = 0; o < NUM_OBJECTS; o++) begin
+      check(int'(model.objects[o].route) == route_of[o] && model.objects[o].resolved,
+            $sformatf("recursive set-up: object %0d resolves to %0d, meant %0d", o, model.objects[o].route, route_of[o]));
+    end
+
+    // one event for each route, in random order at full rate
+    begin_phase();
+    for (int r = 0; r < route_rows; r++) begin
+      routes.push_back(r);
+    end
+    shuffle_seeded(routes);
+    foreach (routes[i]) begin
+      int r;
+      r = routes[i];
+      if (model.routes[r].recursive) begin
+        send_event(recursive_event(r, model.routes[r].next_hop));
+      end else begin
+        send_event(update_event(r, round_adj(r, 1)));
+      end
+    end
+    wait_quiet("recursive change");
+
+    // A dependent can be pending from its route's own walk when the next-hop walk marks it again,
+    // and the work queue keeps the smaller depth, so depths are not compared.
+    check_depths = 0;
+    check_objects("recursive change");
+    check(swaps_seen > 0 && model.swap_log.size() == NUM_OBJECTS,
+          $sformatf("recursive change: the model expects %0d swaps", model.swap_log.size()));
+    figure = per_object(last_swap_cycle - first_accept_cycle, NUM_OBJECTS);
+    $display("recursive change: %0d events, %0d cycles from the first event to the last swap, %0.3f cycles an object",
+             route_rows, last_swap_cycle - first_accept_cycle, figure);
+    $display("FIGURE recursive_cycles_per_object %0.3f", figure);
+    check_tables("recursive tables", route_rows, 1);
+    check_counters("recursive counters", walk_tolerance());
+  endtask
+
   // Each run has its own process, so that no single generated function holds every test.
   bit bench_ready = 0;
   bit test_done = 0;
 
   function bit known_test(string name);
-    return name == "workload" || name == "single" || name == "bist" || name == "resets" || name == "resync" || name == "recursion" || name == "errors" || name == "flow" || name == "hazards" || name == "lanes";
+    return name == "workload" || name == "single" || name == "bist" || name == "resets" || name == "resync" || name == "recursion" || name == "errors" || name == "flow" || name == "hazards" || name == "lanes" || name == "recursive";
   endfunction
 
   initial begin
@@ -3689,6 +3810,14 @@ module nhr_tb;
     wait (bench_ready);
     if (test_name == "lanes") begin
       test_lanes();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "recursive") begin
+      test_recursive();
       test_done = 1;
     end
   end
