@@ -21,7 +21,8 @@ FLOW_LIB := flow/lib.tcl $(FLOW_SETUP)
 SDC := $(FLOW_SDC) constraints/nhr_common.sdc constraints/nhr_tester.sdc
 
 .PHONY: all synth floorplan place_global place repair cts grt route eco finish picture clock-report signoff \
-	ci-flow ci check-floorplan check-layout early cases views check-views view-cases scan-def scan-sim xprop-sim clean FORCE
+	ci-flow ci check-floorplan check-layout early cases views check-views view-cases scan-def scan-sim xprop-sim \
+	bench-1024 clean FORCE
 all: finish
 
 # A stage's key holds the hashes of its inputs and is rewritten only when they change,
@@ -227,7 +228,14 @@ ci:
 	$(MAKE) ci-flow || status=1; \
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) bench-1024 || status=1; \
 	exit $$status
+
+# the bench on a build with 1,024 objects, the most that 10-bit object numbers reach
+BENCH_RTL ?= rtl
+
+bench-1024:
+	$(PYTHON_EXE) scripts/bench_objects.py --objects 1024 --rtl $(BENCH_RTL) --work $(BUILD)/bench_1024
 
 # scan-chain definition, scan shift simulation and four-state reset simulation on a netlist with chains
 SCAN_DB ?= $(BUILD)/final.odb

@@ -63,7 +63,8 @@
       "+test=errors",
       "+test=flow",
       "+test=hazards",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=range"
     ],
     "timescale": "1ns/1ps"
   },

@@ -206,6 +206,37 @@ Runs
        backlog, which is stale. Every object, the tables and the counters are checked against the
        model.
      -
+   * - ``+test=range``
+     - objects numbered from the top of the range, ``NUM_OBJECTS`` - 55 to ``NUM_OBJECTS`` - 1.
+       After ``UNRES_LIST`` is written and enable is set with resync, a route update of route 13,
+       whose only object is ``NUM_OBJECTS`` - 55, must give that object one swap and no list error.
+       Then ``WALK`` marks of objects ``NUM_OBJECTS`` - 1 and ``NUM_OBJECTS`` - 55, a recursive
+       update that names object ``NUM_OBJECTS`` - 1 and a change of its route that reaches the
+       dependents at depth 1, the carried route cleared when the recursive route goes direct and
+       when another route moves to another next hop (no event refused), a relink of object
+       ``NUM_OBJECTS`` - 4 out of the middle of four high neighbours to the head of a list led by
+       a high object, and an object that joins the unresolved list ahead of a high object. Lists,
+       tables and counters are checked against the model.
+     -
+
+Checks beside the sign-off bench
+--------------------------------
+
+The checks below run outside sign-off, because the sign-off bench overrides no parameter and
+drives ``nhr`` only at its ports. Each is part of ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - content
+   * - ``make bench-1024``
+     - ``scripts/bench_objects.py`` copies ``rtl/nhr.sv`` and ``model/nhr_model.sv`` into the build
+       folder with ``NUM_OBJECTS`` set to 1,024, the most that 10-bit object numbers can name. It
+       builds the same bench with Verilator from the files of ``design.json`` and the macro models,
+       runs every run of the sign-off bench at ``+period_ns=1.176``, ``range`` included, and fails
+       unless the last line of every run is ``BENCH PASS``. In this build ``errors`` leaves out its
+       checks of object numbers beyond the range, because every 10-bit number names an object.
 
 Figures
 -------

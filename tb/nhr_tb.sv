@@ -2997,14 +2997,17 @@ module nhr_tb;
     check(model.evt_refused == 10, $sformatf("the model refuses %0d events", model.evt_refused));
     check_tables("refused events tables", 16, 1);
 
-    // a WALK mark of an object at or above NUM_OBJECTS is ignored
-    begin_phase();
-    reg_read(REG_DEQUEUED, data);
-    walk_command(3, 800);
-    walk_command(3, 1023);
-    wait_idle("marks beyond NUM_OBJECTS");
-    reg_expect(REG_DEQUEUED, data, "WALK marks of objects 800 and 1023 dequeue nothing");
-    check_objects("marks beyond NUM_OBJECTS");
+    // a WALK mark of an object at or above NUM_OBJECTS is ignored; with 1,024 objects every
+    // 10-bit number names an object, so the checks beyond the range are left out
+    if (NUM_OBJECTS < 1024) begin
+      begin_phase();
+      reg_read(REG_DEQUEUED, data);
+      walk_command(3, 800);
+      walk_command(3, 1023);
+      wait_idle("marks beyond NUM_OBJECTS");
+      reg_expect(REG_DEQUEUED, data, "WALK marks of objects 800 and 1023 dequeue nothing");
+      check_objects("marks beyond NUM_OBJECTS");
+    end
 
     // a list cut short and a list that loops
     hold_and_drain("list corruption");
@@ -3056,17 +3059,21 @@ module nhr_tb;
     r.tail = 513;
     r.tail_valid = 1;
     win_update(TABLE_ROUTE, 11, route_row(r));
-    r = model.routes[12];
-    r.head = 800;
-    r.head_valid = 1;
-    r.tail = 800;
-    r.tail_valid = 1;
-    win_update(TABLE_ROUTE, 12, route_row(r));
+    if (NUM_OBJECTS < 1024) begin
+      r = model.routes[12];
+      r.head = 800;
+      r.head_valid = 1;
+      r.tail = 800;
+      r.tail_valid = 1;
+      win_update(TABLE_ROUTE, 12, route_row(r));
+    end
     set_ctrl(CTRL_ENABLE);
     begin_phase();
     list_error_walk("list cut short", 10, 0);
     list_error_walk("looping list", 11, 1);
-    list_error_walk("list end naming no object", 12, 1);
+    if (NUM_OBJECTS < 1024) begin
+      list_error_walk("list end naming no object", 12, 1);
+    end
     check_objects("list errors");
 
     // repaired lists walk cleanly
@@ -3104,11 +3111,13 @@ module nhr_tb;
 
     // object rows at or above NUM_OBJECTS name no object
     reg_write(REG_WIN_DATA, 32'h0BADF00D);
-    foreach (rows_beyond[i]) begin
-      axi_write(REG_WIN_CMD, window_command(1, TABLE_OBJECT, rows_beyond[i]), resp);
-      check(resp == RESP_SLVERR, $sformatf("window write of object row %0d returned %0d", rows_beyond[i], resp));
-      axi_write(REG_WIN_CMD, window_command(0, TABLE_OBJECT, rows_beyond[i]), resp);
-      check(resp == RESP_SLVERR, $sformatf("window read of object row %0d returned %0d", rows_beyond[i], resp));
+    if (NUM_OBJECTS < 1024) begin
+      foreach (rows_beyond[i]) begin
+        axi_write(REG_WIN_CMD, window_command(1, TABLE_OBJECT, rows_beyond[i]), resp);
+        check(resp == RESP_SLVERR, $sformatf("window write of object row %0d returned %0d", rows_beyond[i], resp));
+        axi_write(REG_WIN_CMD, window_command(0, TABLE_OBJECT, rows_beyond[i]), resp);
+        check(resp == RESP_SLVERR, $sformatf("window read of object row %0d returned %0d", rows_beyond[i], resp));
+      end
     end
     reg_expect(REG_WIN_DATA, 32'h0BADF00D, "refused window reads leave the staging buffer");
     forget_staging();
@@ -3605,12 +3614,146 @@ module nhr_tb;
     check_counters("lanes counters", walk_tolerance());
   endtask
 
+  //------------------------------------------------------------------
+  // objects at the top of the number range
+  //------------------------------------------------------------------
+
+  // Every object is numbered from the top of the range, so a build with 1,024 objects uses numbers
+  // that a 10-bit bound would wrap. Route 13 holds one object alone, route 14 the next hop of route 15,
+  // route 16 four neighbours of which the second moves to route 17, and route 18 an object that falls
+  // to the unresolved list ahead of another.
+  task automatic test_range();
+    int lone;
+    int top;
+    int hop;
+    int moved;
+    int follower;
+    bit [31:0] list_errors;
+    bit [31:0] refused;
+    watchdog_cycles = 60000;
+    lone = NUM_OBJECTS - 55;
+    top = NUM_OBJECTS - 1;
+    hop = NUM_OBJECTS - 10;
+    moved = NUM_OBJECTS - 4;
+    follower = NUM_OBJECTS - 20;
+    model.clear_tables();
+
+    // lone object, next hop and its followers
+    manual_route(13, 32'h71000000, 8, 20'h01300, 1);
+    add_object(lone, 32'h71000101);
+    manual_route(14, 32'h72000000, 8, 20'h01400, 1);
+    add_object(hop, 32'h72000101);
+    add_object(top, 32'h72000202);
+    manual_route(15, 32'h73000000, 8, 20'h01500, 1);
+    add_object(follower, 32'h73000101);
+    add_object(follower - 1, 32'h73000202);
+
+    // neighbours and the lists they move to
+    manual_route(16, 32'h74000000, 8, 20'h01600, 1);
+    for (int o = NUM_OBJECTS - 5; o <= NUM_OBJECTS - 2; o++) begin
+      add_object(o, {8'h74, 8'h01, 8'(o), 8'h01});
+    end
+    model.objects[moved].addr = 32'h74400101;
+    manual_route(17, 32'h75000000, 8, 20'h01700, 1);
+    add_object(NUM_OBJECTS - 30, 32'h75000101);
+    manual_route(18, 32'h76000000, 8, 20'h01800, 1);
+    add_object(NUM_OBJECTS - 41, 32'h76000101);
+    add_object(NUM_OBJECTS - 40, 32'hC8000101);
+
+    // startup clears the model's unresolved list ends with the core registers, so they are found
+    // again before the load writes UNRES_LIST
+    model.build_trie();
+    model.settle();
+    startup();
+    model.find_unresolved_ends();
+    load_tables(20);
+    reg_expect(REG_UNRES_LIST, unresolved_list_value(), "range UNRES_LIST");
+    begin_phase();
+    enable_tracker(1);
+    finish_resync("range resync");
+    check_objects("range resync");
+    $display("range: objects %0d to %0d of %0d", NUM_OBJECTS - 55, top, NUM_OBJECTS);
+
+    // walk of a route whose only object is near the top
+    begin_phase();
+    reg_read(REG_LIST_ERRORS, list_errors);
+    send_event(update_event(13, 20'h01301));
+    wait_quiet("walk of a high object");
+    check_objects("walk of a high object");
+    check(swap_count[lone] == 1 && swap_last[lone][29:10] == 20'h01301,
+          $sformatf("walk of a high object: object %0d got %0d swaps, last adjacency %h", lone, swap_count[lone],
+                    swap_last[lone][29:10]));
+    expect_no_list_error("walk of a high object", list_errors);
+
+    // WALK marks
+    make_stale(top, 20'h0DEAD);
+    make_stale(lone, 20'h0BEEF);
+    begin_phase();
+    walk_command(3, top);
+    walk_command(3, lone);
+    wait_quiet("marks of high objects");
+    check_objects("marks of high objects");
+    check(swap_count[top] == 1 && swap_count[lone] == 1,
+          $sformatf("marks of high objects: objects %0d and %0d got %0d and %0d swaps", top, lone, swap_count[top],
+                    swap_count[lone]));
+
+    // recursive updates name high objects, and a change of the next hop reaches route 15 at depth 1
+    begin_phase();
+    reg_read(REG_EVT_REFUSED, refused);
+    send_event(recursive_event(15, top));
+    wait_quiet("recursive update naming a high object");
+    send_event(update_event(14, 20'h01401));
+    wait_quiet("next hop changes");
+    check_objects("recursive route through a high object");
+    check(swap_count[follower] == 2 && swap_last[follower][40:39] == 2'd1 && swap_last[follower][29:10] == 20'h01401,
+          $sformatf("recursive route through a high object: object %0d got %0d swaps, the last at depth %0d", follower,
+                    swap_count[follower], swap_last[follower][40:39]));
+
+    // the carried route is cleared when route 15 goes direct and when route 13 moves to another next
+    // hop; each update waits for the one before, because route 15 changes twice
+    begin_phase();
+    send_event(update_event(15, 20'h01501));
+    wait_quiet("recursive route made direct");
+    send_event(recursive_event(13, top));
+    wait_quiet("high object named again");
+    send_event(recursive_event(13, hop));
+    wait_quiet("next hop moved");
+    send_event(recursive_event(15, top));
+    wait_quiet("carried routes of high objects");
+    check_objects("carried routes of high objects");
+    reg_expect(REG_EVT_REFUSED, refused, "recursive updates naming high objects");
+    check(model.evt_refused == longint'(refused), "the model refuses a recursive update of a high object");
+
+    // a relink between high neighbours, to the head of a list that a high object already leads
+    model.add_prefix(32'h74400000, 16, 17);
+    rewrite_trie("high relink set-up");
+    begin_phase();
+    reg_read(REG_LIST_ERRORS, list_errors);
+    send_event(walk_event(16));
+    wait_quiet("relink of a high object");
+    check_objects("relink of a high object");
+    check(swap_count[moved] == 1 && swap_last[moved][41],
+          $sformatf("relink of a high object: object %0d got %0d swaps", moved, swap_count[moved]));
+    check_routes("relink of a high object", '{16, 17}, 0);
+    expect_no_list_error("relink of a high object", list_errors);
+
+    // route 18 loses its prefix, and its object leads the unresolved list
+    model.remove_prefix(32'h76000000, 8);
+    rewrite_trie("unresolved set-up");
+    begin_phase();
+    send_event(walk_event(18));
+    wait_quiet("high object unresolved");
+    check_objects("high object unresolved");
+    check_tables("range tables", 20, 0);
+    check_counters("range counters", walk_tolerance());
+  endtask
+
   // Each run has its own process, so that no single generated function holds every test.
   bit bench_ready = 0;
   bit test_done = 0;
 
   function bit known_test(string name);
-    return name == "workload" || name == "single" || name == "bist" || name == "resets" || name == "resync" || name == "recursion" || name == "errors" || name == "flow" || name == "hazards" || name == "lanes";
+    return name == "workload" || name == "single" || name == "bist" || name == "resets" || name == "resync" || name == "recursion" || name == "errors" || name == "flow" || name == "hazards" || name == "lanes" || name == "range";
   endfunction
 
   initial begin
@@ -3689,6 +3832,14 @@ module nhr_tb;
     wait (bench_ready);
     if (test_name == "lanes") begin
       test_lanes();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "range") begin
+      test_range();
       test_done = 1;
     end
   end
