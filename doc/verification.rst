@@ -181,7 +181,15 @@ Runs
    * - ``+test=flow``
      - ``swp_ready`` high 35% of cycles and AXI4-Lite ready 60%, hold and disable in the middle of
        a change (no event taken, work drains, a mark command is served while held), window writes
-       and reads beside a change, and an object installed at a list head under hold
+       and reads beside a change, and an object installed at a list head under hold. Then the
+       window order is swept in 152 trials. The tables are loaded again with 64 objects on route 2
+       and no object on route 5, and a route update of route 5 is raced against a ``WIN_CMD`` write
+       or read of route 5. The event is put on the bus from 8 cycles before to 8 cycles after the
+       command's handshake, and also 48, 24 and 16 cycles before and 16 after while the updater is
+       busy. The updater is idle or busy with the relinks of 32 objects that a new prefix and a
+       ``WALK`` under hold move, and ``swp_ready`` is high always or 20% of cycles. The edges of
+       the event's acceptance and of the handshake are measured on the ports, and each outcome is
+       checked against the model in the order that the rule on window commands (below) gives.
      -
    * - ``+test=hazards``
      - the relink and neighbour update of case 1, a move into a changing route at eight offsets
@@ -318,6 +326,12 @@ Where the Interface chapter leaves a detail open, the bench takes the reading be
   between the find-first-set and the dequeue, because the re-read and the cycle 10 claim of
   earlier lookups take bank 0 before a dequeue.
 - A ``WALK`` mark of an object at or above ``NUM_OBJECTS`` is answered OKAY, like command 0.
+- An object or route window command is ordered after every event accepted on or before the
+  fourth rising ``clk`` edge after the handshake of its ``WIN_CMD`` write, counting the edge of the
+  handshake as 0 and taking the later of the address and data handshakes. ``evt_ready`` is low
+  from the fifth edge until the command is queued, so every later event is ordered after the
+  command. A window write of the event's route therefore keeps the window's word only when the
+  event was accepted by the fourth edge, and a window read shows the event exactly then.
 - Ready signals must be low for the 3 cycles after a reset is released, also after a pulse of the
   minimum length (4 ``aclk`` cycles for ``aresetn``), although its effects may start as late as 5
   cycles after assertion, which is after such a pulse has ended.

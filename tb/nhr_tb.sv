@@ -3315,6 +3315,7 @@ module nhr_tb;
     axi_ready_percent = 100;
     swap_ready_percent = 100;
     check_tables("flow tables", 48, 1);
+    window_order_sweep();
   endtask
 
   //------------------------------------------------------------------
@@ -3746,6 +3747,299 @@ module nhr_tb;
     check_objects("high object unresolved");
     check_tables("range tables", 20, 0);
     check_counters("range counters", walk_tolerance());
+  endtask
+
+  //------------------------------------------------------------------
+  // window commands against events accepted around their handshake
+  //------------------------------------------------------------------
+
+  // An event accepted at or before this clk edge after the WIN_CMD handshake (the handshake's own
+  // edge is 0) is ordered before the command. evt_ready is low from the next edge until the command
+  // is queued.
+  localparam int WINDOW_ORDER_EDGES = 4;
+  localparam int ORDER_ROUTE = 5;
+  localparam int BUSY_ROUTE = 2;
+  localparam int MOVE_ROUTE = 3;
+  localparam int BUSY_OBJECTS = 64;
+  localparam int FIRST_OFFSET = -8;
+  localparam int LAST_OFFSET = 8;
+  localparam int COMMAND_EDGE = 50;
+
+  longint command_address_edge = -1;
+  longint command_data_edge = -1;
+  bit order_watch = 0;
+  longint ready_edges[$];
+
+  // edges numbered as event_accepted numbers them: the rising clk edge after the sample
+  initial begin
+    forever begin
+      axi_sample_point();
+      if (axi_awvalid && axi_awready === 1'b1 && axi_awaddr == REG_WIN_CMD) begin
+        command_address_edge = cycle + 1;
+      end
+      if (axi_wvalid && axi_wready === 1'b1 && axi_awaddr == REG_WIN_CMD) begin
+        command_data_edge = cycle + 1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      #(sample_delay);
+      if (order_watch && evt_ready === 1'b1) begin
+        ready_edges.push_back(cycle + 1);
+      end
+    end
+  end
+
+  int order_trials = 0;
+  int latest_before = -1000;
+  int earliest_after = 1000;
+  int earliest_reopen = 1000;
+  int latest_reopen = -1000;
+
+  // Half of the busy route's objects move to the other route or back, which keeps the updater busy
+  // with relinks while the command meets the event.
+  bit busy_objects_moved = 0;
+
+  task automatic start_relinks();
+    int from;
+    hold_and_drain("window order relinks");
+    if (!busy_objects_moved) begin
+      model.add_prefix(32'h32800000, 9, MOVE_ROUTE);
+      from = BUSY_ROUTE;
+    end else begin
+      model.remove_prefix(32'h32800000, 9);
+      from = MOVE_ROUTE;
+    end
+    busy_objects_moved = !busy_objects_moved;
+    model.build_trie();
+    write_trie_rows(0);
+    walk_command(1, from);
+    set_ctrl(CTRL_ENABLE);
+  endtask
+
+  // The event and the command are queued so that the event reaches the bus offset edges after the
+  // command's expected handshake, and the outcome is judged by the edges measured on the ports.
+  task automatic window_race(string what, bit write, int offset, int trial, bit busy, output int measured);
+    bit [19:0] before_adj;
+    bit [19:0] event_adj;
+    bit [19:0] window_adj;
+    bit [71:0] word_event;
+    bit [255:0] window_word;
+    bit [255:0] read_word;
+    bit [31:0] data;
+    int resp;
+    int ticket;
+    int command_at;
+    int event_at;
+    longint handshake;
+    longint accepted_before;
+    int reopen;
+    bit ordered_before;
+    bit seen_before;
+    route_t staged;
+    before_adj = model.routes[ORDER_ROUTE].adj;
+    event_adj = 20'hE0000 | 20'(trial);
+    window_adj = 20'h50000 | 20'(trial);
+    word_event = update_event(ORDER_ROUTE, event_adj);
+    if (write) begin
+      staged = model.routes[ORDER_ROUTE];
+      staged.adj = window_adj;
+      window_word = route_row(staged);
+      stage_word(TABLE_ROUTE, window_word);
+    end
+    axi_flush();
+
+    // an AXI request queued just after an aclk rise is presented half a cycle later and completes
+    // its handshake at the next aclk rise; an event queued after a clk rise is taken at the next one
+    model_follows_events = 0;
+    accepted_before = events_accepted;
+    command_address_edge = -1;
+    command_data_edge = -1;
+    ready_edges.delete();
+    order_watch = 1;
+    command_at = COMMAND_EDGE;
+    event_at = command_at + 1 + offset;
+    @(posedge aclk);
+    for (int edge_index = 0; edge_index <= command_at || edge_index <= event_at; edge_index++) begin
+      if (edge_index > 0) begin
+        @(posedge clk);
+      end
+      #(sample_delay);
+      if (edge_index == event_at) begin
+        send_event(word_event);
+      end
+      if (edge_index == command_at) begin
+        ticket = axi_issue(1, REG_WIN_CMD, window_command(write ? 1 : 0, TABLE_ROUTE, ORDER_ROUTE), 4'hF, 0);
+      end
+    end
+    axi_wait(ticket, data, resp);
+    check(resp == RESP_OKAY, $sformatf("%s: WIN_CMD returned %0d", what, resp));
+    if (!write) begin
+      int tickets[3];
+      int word_resp;
+      read_word = '0;
+      for (int i = 0; i < 3; i++) begin
+        tickets[i] = axi_issue(0, REG_WIN_DATA + 12'(4 * i), '0, '0, 0);
+      end
+      for (int i = 0; i < 3; i++) begin
+        axi_wait(tickets[i], data, word_resp);
+        check(word_resp == RESP_OKAY, $sformatf("%s: read of WIN_DATA%0d returned %0d", what, i, word_resp));
+        read_word[32 * i +: 32] = data;
+      end
+      forget_staging();
+    end
+    wait_events_sent();
+    wait_idle(what);
+    order_watch = 0;
+    model_follows_events = 1;
+
+    // edges measured on the ports
+    handshake = (command_address_edge > command_data_edge) ? command_address_edge : command_data_edge;
+    measured = int'(last_accept_cycle - handshake);
+    reopen = 1000;
+    foreach (ready_edges[i]) begin
+      if (ready_edges[i] > handshake + WINDOW_ORDER_EDGES && int'(ready_edges[i] - handshake) < reopen) begin
+        reopen = int'(ready_edges[i] - handshake);
+      end
+    end
+    check(events_accepted == accepted_before + 1 && command_address_edge >= 0 && command_data_edge >= 0,
+          $sformatf("%s: %0d events accepted, handshake edges %0d and %0d", what, events_accepted - accepted_before,
+                    command_address_edge, command_data_edge));
+    check(reopen > WINDOW_ORDER_EDGES + 1,
+          $sformatf("%s: evt_ready high %0d edges after the handshake", what, reopen));
+    ordered_before = measured <= WINDOW_ORDER_EDGES;
+
+    // the outcome seen in the route word
+    if (write) begin
+      win_read_row(TABLE_ROUTE, ORDER_ROUTE, read_word);
+      seen_before = unpack_route(read_word[127:0]).adj == window_adj;
+      check(seen_before || unpack_route(read_word[127:0]).adj == event_adj,
+            $sformatf("%s: route %0d holds adjacency %h, neither the window's %h nor the event's %h", what, ORDER_ROUTE,
+                      unpack_route(read_word[127:0]).adj, window_adj, event_adj));
+    end else begin
+      seen_before = unpack_route(read_word[127:0]).adj == event_adj;
+      check(seen_before || unpack_route(read_word[127:0]).adj == before_adj,
+            $sformatf("%s: window read returned adjacency %h, neither the event's %h nor the earlier %h", what,
+                      unpack_route(read_word[127:0]).adj, event_adj, before_adj));
+    end
+    if (seen_before != ordered_before) begin
+      string order;
+      order = "after";
+      if (seen_before) begin
+        order = "before";
+      end
+      fail($sformatf("%s: event accepted %0d edges after the handshake, ordered %s the command", what, measured, order));
+    end
+
+    // the model takes both in the order the bound gives
+    if (ordered_before) begin
+      void'(model.apply_event(word_event));
+    end
+    if (write) begin
+      model.window_write(TABLE_ROUTE, ORDER_ROUTE, window_word);
+    end
+    if (!ordered_before) begin
+      void'(model.apply_event(word_event));
+    end
+    if (busy) begin
+      check(last_swap_cycle > handshake, $sformatf("%s: the relinks ended before the handshake", what));
+    end
+
+    order_trials++;
+    if (seen_before && measured > latest_before) begin
+      latest_before = measured;
+    end
+    if (!seen_before && measured < earliest_after) begin
+      earliest_after = measured;
+    end
+    if (reopen < earliest_reopen) begin
+      earliest_reopen = reopen;
+    end
+    if (reopen < 1000 && reopen > latest_reopen) begin
+      latest_reopen = reopen;
+    end
+  endtask
+
+  // A route of its own with no objects takes the races, so its word is decided by the event and the
+  // command alone. Every offset is tried for writes and reads, with the updater idle and busy and
+  // the swap bus free and throttled.
+  task automatic window_order_sweep();
+    int trial;
+    watchdog_cycles = cycle + 400000;
+    hold_and_drain("window order set-up");
+    set_ctrl(0);
+    model.clear_tables();
+    manual_route(BUSY_ROUTE, 32'h32000000, 8, 20'h00200, 1);
+    manual_route(MOVE_ROUTE, 32'h33000000, 8, 20'h00300, 1);
+    manual_route(ORDER_ROUTE, 32'h35000000, 8, 20'h00500, 0);
+    for (int i = 0; i < BUSY_OBJECTS; i++) begin
+      add_object(200 + i, {8'h32, 1'(i % 2), 7'(i), 16'h0101});
+    end
+    model.build_trie();
+    model.settle();
+    load_tables(48);
+    busy_objects_moved = 0;
+    set_ctrl(CTRL_ENABLE);
+    check_swap_counts = 1;
+    check_depths = 1;
+    axi_ready_percent = 100;
+    trial = 0;
+    for (int mode = 0; mode < 4; mode++) begin
+      bit busy;
+      string conditions;
+      string offsets;
+      int planned[$];
+      busy = mode % 2;
+      swap_ready_percent = (mode < 2) ? 100 : 20;
+      conditions = busy ? "updater busy" : "updater idle";
+      if (mode < 2) begin
+        conditions = {conditions, ", swap bus free"};
+      end else begin
+        conditions = {conditions, ", swap bus throttled"};
+      end
+      offsets = "";
+      planned = {};
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+        planned.push_back(offset);
+      end
+      if (busy) begin
+        planned = {-48, -24, -16, planned, 16};
+      end
+      foreach (planned[i]) begin
+        for (int write = 0; write < 2; write++) begin
+          string what;
+          string command;
+          int measured;
+          int offset;
+          offset = planned[i];
+          command = "read";
+          if (write) begin
+            command = "write";
+          end
+          what = $sformatf("window %s, event planned at edge %0d, %s", command, offset, conditions);
+          begin_phase();
+          if (busy) begin
+            start_relinks();
+          end
+          window_race(what, write, offset, trial, busy, measured);
+          check_objects(what);
+          offsets = {offsets, $sformatf(" %0d", measured)};
+          trial++;
+        end
+      end
+      $display("window order, %s: events accepted at edges%s", conditions, offsets);
+    end
+    swap_ready_percent = 100;
+    $display("window order: %0d trials, the latest event ordered before the command accepted at edge %0d, the earliest after it at edge %0d",
+             order_trials, latest_before, earliest_after);
+    $display("window order: evt_ready open again %0d to %0d edges after the handshake", earliest_reopen, latest_reopen);
+    check(latest_before == WINDOW_ORDER_EDGES,
+          $sformatf("window order: no event accepted at edge %0d was seen ordered before the command", WINDOW_ORDER_EDGES));
+    check_tables("window order tables", 48, 0);
+    check_counters("window order counters", walk_tolerance());
   endtask
 
   // Each run has its own process, so that no single generated function holds every test.
