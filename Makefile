@@ -22,7 +22,7 @@ SDC := $(FLOW_SDC) constraints/nhr_common.sdc constraints/nhr_tester.sdc
 
 .PHONY: all synth floorplan place_global place repair cts grt route eco finish picture clock-report signoff \
 	ci-flow ci check-floorplan check-layout early cases views check-views view-cases scan-def scan-sim xprop-sim \
-	bench-1024 clean FORCE
+	bench-1024 tap-sim clean FORCE
 all: finish
 
 # A stage's key holds the hashes of its inputs and is rewritten only when they change,
@@ -229,6 +229,7 @@ ci:
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) bench-1024 || status=1; \
+	$(MAKE) tap-sim || status=1; \
 	exit $$status
 
 # the bench on a build with 1,024 objects, the most that 10-bit object numbers reach
@@ -236,6 +237,17 @@ BENCH_RTL ?= rtl
 
 bench-1024:
 	$(PYTHON_EXE) scripts/bench_objects.py --objects 1024 --rtl $(BENCH_RTL) --work $(BUILD)/bench_1024
+
+# the TAP alone, with BIST results arriving around tck edges
+TAP_RTL ?= rtl/nhr_tap.sv
+
+tap-sim:
+	@mkdir -p $(BUILD)/tap_sim
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module nhr_tap_tb \
+	  -Mdir $(BUILD)/tap_sim/obj tb/nhr_tap_tb.sv $(TAP_RTL) rtl/nhr_sync.sv > $(BUILD)/tap_sim/build.log 2>&1 || \
+	  { tail -20 $(BUILD)/tap_sim/build.log; exit 1; }
+	$(BUILD)/tap_sim/obj/Vnhr_tap_tb | grep -v "^- " | tee $(BUILD)/tap_sim/sim.log
+	! grep -q "ERROR" $(BUILD)/tap_sim/sim.log && grep -qx "TAP PASS" $(BUILD)/tap_sim/sim.log
 
 # scan-chain definition, scan shift simulation and four-state reset simulation on a netlist with chains
 SCAN_DB ?= $(BUILD)/final.odb

@@ -245,6 +245,18 @@ drives ``nhr`` only at its ports. Each is part of ``make ci``.
        runs every run of the sign-off bench at ``+period_ns=1.176``, ``range`` included, and fails
        unless the last line of every run is ``BENCH PASS``. In this build ``errors`` leaves out its
        checks of object numbers beyond the range, because every 10-bit number names an object.
+   * - ``make tap-sim``
+     - ``nhr_tap_tb`` (``tb/nhr_tap_tb.sv``) drives ``nhr_tap`` and ``nhr_sync`` alone, with ``tck``
+       at 40 ns. ``running``, ``done``, ``pass``, ``fail`` and ``first_addr`` change as a ``clk``
+       register would, 0.1 ns before or after a rising ``tck`` edge. The cases are the end of a
+       passing run (``done`` before the edge, ``pass`` with it or after it), the end of a failing run
+       (``done`` before the edge, the last failing macro after it), and a start and a core reset
+       after a failing and after a passing run, in which ``done`` and the results clear in one
+       edge. ``BIST_STATUS`` is captured in Capture-DR at every edge from one before the change to
+       four after it and shifted out, 67 captures in all. A capture that shows ``done`` must show
+       the last completed run's pass, fail flags and rows, with pass set exactly when no fail flag
+       is, and a capture without ``done`` must show fail flags and rows zero. The check fails
+       unless the bench prints ``TAP PASS`` and no ``ERROR``.
 
 Figures
 -------
