@@ -64,7 +64,8 @@
       "+test=flow",
       "+test=hazards",
       "+test=lanes",
-      "+test=recursive"
+      "+test=recursive",
+      "+test=range"
     ],
     "timescale": "1ns/1ps"
   },

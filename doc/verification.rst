@@ -181,7 +181,15 @@ Runs
    * - ``+test=flow``
      - ``swp_ready`` high 35% of cycles and AXI4-Lite ready 60%, hold and disable in the middle of
        a change (no event taken, work drains, a mark command is served while held), window writes
-       and reads beside a change, and an object installed at a list head under hold
+       and reads beside a change, and an object installed at a list head under hold. Then the
+       window order is swept in 152 trials. The tables are loaded again with 64 objects on route 2
+       and no object on route 5, and a route update of route 5 is raced against a ``WIN_CMD`` write
+       or read of route 5. The event is put on the bus from 8 cycles before to 8 cycles after the
+       command's handshake, and also 48, 24 and 16 cycles before and 16 after while the updater is
+       busy. The updater is idle or busy with the relinks of 32 objects that a new prefix and a
+       ``WALK`` under hold move, and ``swp_ready`` is high always or 20% of cycles. The edges of
+       the event's acceptance and of the handshake are measured on the ports, and each outcome is
+       checked against the model in the order that Interface, Window, gives.
      -
    * - ``+test=hazards``
      - the relink and neighbour update of case 1, a move into a changing route at eight offsets
@@ -220,6 +228,49 @@ Runs
        the counters are checked. Depths are not compared, because a dependent that is still
        pending from its route's walk keeps depth 0 when the next-hop walk marks it again.
      - ``recursive_cycles_per_object``
+   * - ``+test=range``
+     - objects numbered from the top of the range, ``NUM_OBJECTS`` - 55 to ``NUM_OBJECTS`` - 1.
+       After ``UNRES_LIST`` is written and enable is set with resync, a route update of route 13,
+       whose only object is ``NUM_OBJECTS`` - 55, must give that object one swap and no list error.
+       Then ``WALK`` marks of objects ``NUM_OBJECTS`` - 1 and ``NUM_OBJECTS`` - 55, a recursive
+       update that names object ``NUM_OBJECTS`` - 1 and a change of its route that reaches the
+       dependents at depth 1, the carried route cleared when the recursive route goes direct and
+       when another route moves to another next hop (no event refused), a relink of object
+       ``NUM_OBJECTS`` - 4 out of the middle of four high neighbours to the head of a list led by
+       a high object, and an object that joins the unresolved list ahead of a high object. Lists,
+       tables and counters are checked against the model.
+     -
+
+Checks beside the sign-off bench
+--------------------------------
+
+The checks below run outside sign-off, because the sign-off bench overrides no parameter and
+drives ``nhr`` only at its ports. Each is part of ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - content
+   * - ``make bench-1024``
+     - ``scripts/bench_objects.py`` copies ``rtl/nhr.sv`` and ``model/nhr_model.sv`` into the build
+       folder with ``NUM_OBJECTS`` set to 1,024, the most that 10-bit object numbers can name. It
+       builds the same bench with Verilator from the files of ``design.json`` and the macro models,
+       runs every run of the sign-off bench at ``+period_ns=1.176``, ``range`` included, and fails
+       unless the last line of every run is ``BENCH PASS``. In this build ``errors`` leaves out its
+       checks of object numbers beyond the range, because every 10-bit number names an object.
+   * - ``make tap-sim``
+     - ``nhr_tap_tb`` (``tb/nhr_tap_tb.sv``) drives ``nhr_tap`` and ``nhr_sync`` alone, with ``tck``
+       at 40 ns. ``running``, ``done``, ``pass``, ``fail`` and ``first_addr`` change as a ``clk``
+       register would, 0.1 ns before or after a rising ``tck`` edge. The cases are the end of a
+       passing run (``done`` before the edge, ``pass`` with it or after it), the end of a failing run
+       (``done`` before the edge, the last failing macro after it), and a start and a core reset
+       after a failing and after a passing run, in which ``done`` and the results clear in one
+       edge. ``BIST_STATUS`` is captured in Capture-DR at every edge from one before the change to
+       four after it and shifted out, 67 captures in all. A capture that shows ``done`` must show
+       the last completed run's pass, fail flags and rows, with pass set exactly when no fail flag
+       is, and a capture without ``done`` must show fail flags and rows zero. The check fails
+       unless the bench prints ``TAP PASS`` and no ``ERROR``.
 
 Figures
 -------
