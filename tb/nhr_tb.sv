@@ -3617,8 +3617,9 @@ module nhr_tb;
 
   // recursive routes with dependents
 
-  localparam int RECURSIVE_DIRECT_ROUTES = 308;
-  localparam int RECURSIVE_ROUTES = 76;
+  // a tenth of the objects carry a recursive route: 76 routes and 308 direct ones at 768 objects
+  localparam int RECURSIVE_ROUTES = NUM_OBJECTS / 10;
+  localparam int RECURSIVE_DIRECT_ROUTES = NUM_OBJECTS / 2 - RECURSIVE_ROUTES;
 
   // the bench's own generator, so that +seed changes the order
   function void shuffle_seeded(ref int items[$]);
@@ -3669,7 +3670,7 @@ module nhr_tb;
     watchdog_cycles = 200000;
     swap_ready_percent = 100;
 
-    // direct routes 0 to 307 and recursive routes 308 to 383, two objects each
+    // the direct routes, then the recursive ones, two objects each
     route_rows = RECURSIVE_DIRECT_ROUTES + RECURSIVE_ROUTES;
     for (int r = 0; r < route_rows; r++) begin
       add_table_route(r, round_adj(r, 0));
@@ -3683,13 +3684,13 @@ module nhr_tb;
       add_object(objects[i], address_in_table_route(i / 2));
     end
 
-    // next hops are direct-route objects, 19 in each object bank
+    // next hops are direct-route objects, spread evenly over the object banks
     carriers = 0;
     for (int i = 0; i < 2 * RECURSIVE_DIRECT_ROUTES && carriers < RECURSIVE_ROUTES; i++) begin
       int bank;
       int q;
       bank = objects[i] % 4;
-      if (per_bank[bank] == RECURSIVE_ROUTES / 4) begin
+      if (per_bank[bank] == (RECURSIVE_ROUTES + 3) / 4) begin
         continue;
       end
       per_bank[bank]++;
