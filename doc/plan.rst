@@ -353,7 +353,7 @@ In change B the two lanes can deliver one object a cycle, twice the rate needed,
 
 Start-up takes about 25 cycles before the first swap: 2 in the event input, 3 for the updater's read and write of the route, 1 to start the walk, 2 for the route word, 2 for the first object, 1 for the mark, 2 in the find-first-set and 12 from dequeue to swap. The plan's estimate is therefore about 1.05 cycles an object when the resolver sets the pace. The bench prints ``FIGURE cycles_per_object`` for change A, which is its workload run, and ``FIGURE single_list_cycles_per_object`` for change B. Both are held to 2.0, and the bench of run ``2026-12-26-rtl-repairs`` measured 1.79 and 1.531 at 768 objects, so changes A and B meet the limit.
 
-Change C gives the recursive routes dependents and events of their own, so that D is counted. Of 768 objects, 616 sit two a route on 308 direct routes, and 76 of them carry recursive routes with two dependents each (152 objects). Every route with dependents gets one event: a new adjacency for each direct route, and for each recursive route an update that names its present next-hop object. Each recursive route's dependents are walked for its own event and again when its next-hop object changes. The bench prints ``FIGURE recursive_cycles_per_object`` for change C, held to 2.0 as a goal, and run ``2026-12-26-rtl-repairs`` measured 2.066, so change C misses the limit. The resolver sets its pace. It dequeues one object at a time and waits while that object's bank is taken by its own re-read or by the updater (30% of the cycles) and while the updater has no free entry (11%), so it makes 0.56 lookups a cycle against 1.16 lookups an object.
+Change C gives the recursive routes dependents and events of their own, so that D is counted. Of 768 objects, 616 sit two a route on 308 direct routes, and 76 of them carry recursive routes with two dependents each (152 objects). Every route with dependents gets one event: a new adjacency for each direct route, and for each recursive route an update that names its present next-hop object. Each recursive route's dependents are walked for its own event and again when its next-hop object changes. The bench prints ``FIGURE recursive_cycles_per_object`` for change C, held to 2.0 as a goal, and run ``2026-12-26-rtl-repairs`` measured 2.066, so change C misses the limit. The same change at 1,024 objects (102 recursive routes and 410 direct ones, ``make bench-1024``) measured 2.005. The resolver sets its pace. It dequeues one object at a time and waits while that object's bank is taken by its own re-read or by the updater (30% of the cycles) and while the updater has no free entry (11%), so it makes 0.56 lookups a cycle against 1.16 lookups an object.
 
 A change in which every object moves is not held to that limit. Each move reads the object, rewrites its old neighbours and the new list's old head, and writes the object, which with the resolver's two reads makes about ten object bank accesses. That is 2,560 accesses for each object bank, or at least 2.5 cycles an object before the relinks wait for walks. Its rate is measured by the bench and reported, not held (25.97 cycles a moved object in run ``2026-12-25-whole-signoff``).
 
