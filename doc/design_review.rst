@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test in the run that it names, on the RTL unless a netlist is named. IM-1 to IM-18 were found in the implementation and are entered the same way.
+The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test in the run that it names, on the RTL unless a netlist is named. IM-1 to IM-22 were found in the implementation and are entered the same way.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +241,27 @@ The plan was reviewed before any design work, against the requirements alone and
      - Useful skew keeps every register inside the port skew window around its clock's mean, less 10 ps, at SS and FF.
      - Port skew at sign-off.
      - 48.9 ps at worst in capture mode (run ``2026-12-25-whole-signoff``)
+   * - IM-19
+     - Built with 1,024 objects, the object bound compared in 10 bits wrapped to 0, so a walk stopped at every link as a list error, a ``WALK`` mark and every recursive update naming a valid object were dropped or refused, and a relink left its neighbours' links unwritten.
+     - serious
+     - Object numbers are compared with ``NUM_OBJECTS`` in 11 bits in the walker and the updater.
+     - Bench run ``range`` on objects at the top of the range, and every bench run on a 1,024-object build (``make bench-1024``).
+     - ``range`` passes, and 12 of 12 runs pass at 1,024 objects (run ``2026-12-26-rtl-repairs``)
+   * - IM-20
+     - A ``WIN_CMD`` write of route R whose handshake came 6 cycles after an accepted update of R was queued ahead of that update while the updater was short of entries, so the update overwrote software's word. A read missed an event accepted up to 44 cycles before its handshake.
+     - serious
+     - An object or route window command closes the event input and waits until every accepted event has entered the updater's queue. Interface, Window, gives the bound in ``clk`` edges from the handshake.
+     - Window order swept in 152 trials in bench run ``flow``, with the updater idle and busy and the swap bus free and throttled.
+     - ``flow`` passes (run ``2026-12-26-rtl-repairs``)
+   * - IM-21
+     - The TAP took ``pass`` through its own synchronizer bit, so a capture at the end of a passing run could read ``done`` set with ``pass`` clear. At a start or a core reset the results cleared before the synchronized ``done`` fell.
+     - serious
+     - The TAP keeps a copy of ``pass``, the fail flags and the rows that follows them while the synchronized ``done`` is clear and holds while it is set, and captures the copy only behind that ``done``.
+     - ``make tap-sim``, with ``done`` and the results arriving on different ``tck`` edges at the end of a run, at a start and at a core reset.
+     - 67 captures checked, ``TAP PASS`` (run ``2026-12-26-rtl-repairs``)
+   * - IM-22
+     - A full-table change whose 76 recursive routes have two dependents and an event each takes 2.066 cycles an object, against the limit of 2.0. The resolver dequeues one object at a time and waits on its object's bank and on free updater entries.
+     - serious
+     - None yet. Trials showed that events waiting for four free updater entries gain about 0.04 cycles an object, and that skipping the walk of a recursive update that leaves its route word unchanged reaches about 1.85 but changes the Interface rule that every update walks its route. The goal stands in ``signoff/pending``.
+     - Bench run ``recursive``, ``FIGURE recursive_cycles_per_object``, held to 2.0 by the goals check.
+     - open, 2.066 (run ``2026-12-26-rtl-repairs``)
