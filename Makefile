@@ -20,7 +20,7 @@ CLOCK_DB ?= $(BUILD)/cts.odb
 FLOW_LIB := flow/lib.tcl $(FLOW_SETUP)
 SDC := $(FLOW_SDC) constraints/nhr_common.sdc constraints/nhr_tester.sdc
 
-.PHONY: all synth floorplan place_global place repair cts grt route eco finish picture clock-report signoff \
+.PHONY: all synth floorplan place_global place repair cts grt route eco eco_clean finish picture clock-report signoff \
 	ci-flow ci check-floorplan check-layout early cases views check-views view-cases scan-def scan-sim xprop-sim \
 	bench-1024 tap-sim clean FORCE
 all: finish
@@ -120,8 +120,17 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key
 
 eco: $(BUILD)/eco.odb
 
-# fill, hand-off views and GDS, from the routed repair or, with FINISH_FROM=route, from the routed design
-export FINISH_FROM ?= eco
+# router violations left by the routed repair, routed again with the wires of their nets destroyed
+$(BUILD)/eco_clean.key: $(BUILD)/eco.odb flow/eco_clean.tcl $(FLOW_LIB) FORCE
+	$(key)
+
+$(BUILD)/eco_clean.odb: $(BUILD)/eco_clean.key
+	$(OPENROAD) flow/eco_clean.tcl 2>&1 | tee $(BUILD)/eco_clean.log | grep -E "Error|^eco_clean:|Number of violations"
+
+eco_clean: $(BUILD)/eco_clean.odb
+
+# fill, hand-off views and GDS, from the routed repair and its cleanup or, with FINISH_FROM=route, from the routed design
+export FINISH_FROM ?= eco_clean
 
 $(BUILD)/final.key: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_LIB) $(SDC) scripts/stream_gds.py FORCE
 	$(key)
