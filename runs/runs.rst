@@ -327,3 +327,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 from the router and at sign-off
      - 56.3% by ``make check-layout``
+   * - 2026-12-26-rtl-repairs
+     - whole run of the repaired RTL from an empty build folder; the routed repair stopped once on a pin without access point and was rerun; sign-off SIGNOFF FAIL on slew (13 pins over 320 ps) with the recursive goal open, every other check passed; the router violations were cleared afterwards by the new stage eco_clean
+     - met (+7.9 at sign-off)
+     - 0
+     - met (6.8 at sign-off)
+     - 0
+     - 0 from the route, 261 left by the routed repair, 0 after ``make eco_clean``
+     - 56.5% at sign-off

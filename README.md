@@ -2,46 +2,47 @@
 
 Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge router ASIC. It holds 768 next-hop objects (`NUM_OBJECTS`), each linked into the dependents list of the route that resolves it. When the FIB update engine reports a route change on the 72-bit event bus, the tracker walks that route's dependents with four lanes, queues each one once in a pending bitmap, looks each one up again in a seven-level IPv4 trie, reads the route, and sends every changed object to the forwarding pipeline on the 48-bit swap bus. Recursive routes are followed to a depth of four. Software loads the tables over AXI4-Lite, and a March C- BIST on all 13 SRAM macros is run from the IEEE 1149.1 TAP or over AXI4-Lite. The block is one flat level, `nhr`, in ASAP7 at 850 MHz.
 
-![layout of release run 2026-12-25-release, drawn from its GDS](runs/2026-12-25-release.png)
+![layout of run 2026-12-26-rtl-repairs, drawn from its GDS](runs/2026-12-26-rtl-repairs.png)
 
-The picture is drawn from the GDS of release run `2026-12-25-release`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
+The picture is drawn from the GDS of run `2026-12-26-rtl-repairs`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit `eab1394`, and the design is **signed off** at it. Its release run `2026-12-25-release` (run record `2026-12-25-release`) was a whole `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder on 8 pinned cores. Every stage ran from the RTL. The sign-off in its release form ended in SIGNOFF PASS in all four modes at the SS, TT and FF corners, with its figures judged against `runs/signoff.csv`. Every own script in the target passed, and `make views` and `make check-views` built the hand-off set and passed on every view. Setup is met at +6.2 ps at SS and hold at 9.6 ps at FF. The gate-level BIST on the final netlist, started from the TAP, passes on all 13 macros in 5,152 cycles.
+The design at the current commit is **not signed off**. Its RTL repairs three faults of release 1.0: built with 1,024 objects, no walk, mark, recursive update or relink worked; an object or route window command could be queued ahead of events that were already accepted; and a TAP capture at the end of a passing BIST run could show `done` with `pass` clear. Run `2026-12-26-rtl-repairs` (run record of that name) built a new layout of this RTL from the RTL, and it is not clean: the routed repair met setup and hold but left 261 router violations, and its sign-off missed the slew limit on 13 pins (359.5 ps against 320) while every other check passed in all four modes. A cleanup stage, `make eco_clean`, now routes those violations' nets again and left none on that run's database; the layout that starts from it has not been signed off. `signoff/pending` lists every open item with its figure and cause:
 
-The run took 4 hours and 1 minute. It is not a bit-for-bit repeat of the previous whole run, `2026-12-25-whole-signoff` on commit `edb6f04` (+10.9 ps setup, 8.4 ps hold): the two part at the detailed placement after the clock tree, where one cell more was mirrored, and the routed repair closed both.
+- The goal on a full-table change whose recursive routes have dependents and events of their own (change C in Plan, Throughput budget) is missed at 2.066 cycles an object against 2.0 (2.005 at 1,024 objects). The spread and single-list changes meet 2.0.
+- Slew is over 320 ps on 13 pins at SS (worst 359.5 ps) on the layout before the cleanup stage, in every mode.
 
-The routed repair that closes setup was built up in restarts from the routed design of run `2026-12-25-whole-run`, which had missed setup by 45.1 ps on 28 endpoints. It gained a third round (strong buffers at the drivers of slow nets on failing paths, useful skew to 10 ps of slack, sizing), no longer lets a scan input's hold limit useful skew, keeps every moved clock inside the port skew window, extracts each round in a process of its own, and ends with an SLVT swap of the registers on paths within 10 ps of failing. The run records `2026-12-25-third-round`, `2026-12-25-scan-hold`, `2026-12-25-separate-extraction`, `2026-12-25-port-window` and `2026-12-25-register-vt` give each step, with a layout fault (47,338 routing markers from an in-session extraction) and a port skew miss (76.5 ps against 58.8) that were found and mended on the way.
-
-`signoff/pending` lists every open item with its figure, and is empty at present.
+Release 1.0 is commit `eab1394`, signed off in release run `2026-12-25-release` (run record of that name), and carries the three faults above. Its layout was not changed by ECO, so no ECO script or patch for it is kept, and the repairs wait for a clean layout of the current RTL.
 
 ## Targets and results
 
-Every row comes from release run `2026-12-25-release`; bench figures from the bench runs of its sign-off.
+Rows name the run that measured them. Run `2026-12-26-rtl-repairs` measured the current RTL on its layout before the cleanup stage; the views and the own scripts on the layout come from release run `2026-12-25-release` of release 1.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | met in every mode, +6.2 ps at worst (`func`, `capture` and `mbist`) | `2026-12-25-release` |
-| hold at FF | no negative slack | met in every mode, 9.6 ps at worst | `2026-12-25-release` |
-| retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | `2026-12-25-release` (bench `test=workload`) |
-| retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | `2026-12-25-release` (bench `test=single`) |
-| relink rate (not held to a limit) | measured | 25.97 cycles a moved object | `2026-12-25-release` (bench `test=single`) |
-| memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | `2026-12-25-release` (bench `test=bist`) |
-| BIST on the final netlist from the TAP | passes on every macro | started by an Update-DR of `BIST_CTRL`, done after 5,152 cycles, `BIST_STATUS` read through the TAP gives fail 0 for each of the 13 macros; every gate-level run of the bench on the final netlist passes | `2026-12-25-release` (sign-off gate-level `test=bist`) |
-| macros | 13 at their sizes | 18,114.6 um2 by their LEF outlines, at least 18,114 by the goal | `2026-12-25-release` (sign-off placement and goals) |
-| die area | at most 55,690 um2, the frozen RTL at 53% and 2:1 | 55,684.5 um2 (333.72 by 166.86 um) | `2026-12-25-release` (sign-off goals) |
-| utilization | 53% | 53.7% after detailed placement, 56.3% after routing with the tree, repair and hold buffers | `2026-12-25-release` (`make check-floorplan check-layout`) |
-| SLVT share | at most 32% of cells | 13.8% of 92,716 cells after the routed repair | `2026-12-25-release` (`make check-layout`) |
-| scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; shift simulation passes on every chain | `2026-12-25-release` (`make scan-def scan-sim`) |
-| four-state reset simulation | no unknown control output after reset | passes on the synthesized and the final netlist | `2026-12-25-release` (`make xprop-sim`) |
-| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 412.2 ps mean insertion, 71.0 ps skew at SS (244.5 and 51.9 ps at FF), the skew including the useful skew of the routed repair; `aclk` minus `clk` at the crossing registers -4.8 ps at SS and 1.5 ps at FF; port registers at most 34.0 ps from the mean at SS in `capture` against 58.8; clock pin slew 55.0 ps at TT against 60 | `2026-12-25-release` (`make clock-report`, sign-off) |
-| routing | signals on M1 to M7, no overflow, no violation | no global overflow; every detailed route clean; routing, DRC and LVS checks pass | `2026-12-25-release` |
-| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | no pin over a limit at any corner; worst slew 318.9 ps at SS, worst load 20.03 fF against 23.04 | `2026-12-25-release` |
-| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST, the higher workload, at 87.8 mW: 2.24% on VDD and 2.08% on VSS, so 2.80% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-25-release` |
-| coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches | `2026-12-25-release` |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-25-release` |
-| sign-off | SIGNOFF PASS in all four modes | SIGNOFF PASS in the release form, 29 checks pass (the record check among them) and 5 have nothing to judge (frozen, antenna, rebuilt, levels, faults) | `2026-12-25-release` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | met in every mode, +7.9 ps at worst (`func`, `capture` and `mbist`) | `2026-12-26-rtl-repairs` |
+| hold at FF | no negative slack | met in every mode, 6.8 ps at worst | `2026-12-26-rtl-repairs` |
+| retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | `2026-12-26-rtl-repairs` (bench `test=workload`) |
+| retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | `2026-12-26-rtl-repairs` (bench `test=single`) |
+| retire rate, full-table change whose recursive routes have dependents | at most 2.0 cycles an object | **2.066, missed** (2.005 at 1,024 objects) | `2026-12-26-rtl-repairs` (bench `test=recursive`), `make bench-1024` |
+| relink rate (not held to a limit) | measured | 25.97 cycles a moved object | `2026-12-26-rtl-repairs` (bench `test=single`) |
+| memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | `2026-12-26-rtl-repairs` (bench `test=bist`) |
+| BIST on the final netlist from the TAP | passes on every macro | started by an Update-DR of `BIST_CTRL`, done after 5,152 cycles, `BIST_STATUS` read through the TAP gives fail 0 for each of the 13 macros; every gate-level run of the bench on the final netlist passes | `2026-12-26-rtl-repairs` (sign-off gate-level `test=bist`) |
+| usable object count | 768 to 1,024 objects | every bench run passes at 768 and at 1,024 objects | `2026-12-26-rtl-repairs` (sign-off bench), `make bench-1024` |
+| macros | 13 at their sizes | 18,114.6 um2 by their LEF outlines | `2026-12-26-rtl-repairs` (sign-off placement) |
+| die area | at most 55,690 um2, the frozen RTL at 53% and 2:1 | 55,684.5 um2 (333.72 by 166.86 um) | `2026-12-26-rtl-repairs` (sign-off) |
+| utilization | 53% | 56.5% after routing with the tree, repair and hold buffers (53.7% after detailed placement in release 1.0) | `2026-12-26-rtl-repairs` (sign-off), `2026-12-25-release` (`make check-floorplan`) |
+| SLVT share | at most 32% of cells | 14.0% of 93,463 cells after the routed repair | `2026-12-26-rtl-repairs` (routed repair) |
+| scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; the shift simulation passed on every chain of release 1.0 | `2026-12-26-rtl-repairs` (flow), `2026-12-25-release` (`make scan-sim`) |
+| four-state reset simulation | no unknown control output after reset | passed on the synthesized and the final netlist of release 1.0 | `2026-12-25-release` (`make xprop-sim`) |
+| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 392.8 ps and `aclk` 395.0 ps mean insertion at SS, 83.0 ps skew including useful skew; port registers at most 56.1 ps from the mean against 58.8; clock pin slew 52.3 ps at TT against 60 | `2026-12-26-rtl-repairs` (sign-off) |
+| routing | signals on M1 to M7, no overflow, no violation | no global overflow; the routed repair's detailed routes left 261 router violations, which sign-off's routing, DRC and LVS checks did not find; `make eco_clean` routed them away | `2026-12-26-rtl-repairs` |
+| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | **missed**: 13 pins over the slew limit at SS, worst 359.5 ps | `2026-12-26-rtl-repairs` |
+| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST at 89.8 mW: 2.39% on the worse rail, so 2.98% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-26-rtl-repairs` |
+| coverage | 90% of lines and branches | 98.1% of lines, 96.1% of branches | `2026-12-26-rtl-repairs` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-26-rtl-repairs` |
+| sign-off | SIGNOFF PASS in all four modes | **not signed off**: SIGNOFF FAIL on slew (now listed in `signoff/pending`), with the recursive goal open; 26 checks pass | `2026-12-26-rtl-repairs` |
 
 How closure went is summarized in [Floorplan, Closure](doc/floorplan.rst#closure): each class of check from the first full pass to sign-off, with the run that closed it, the fix at its cause and its margin.
 
@@ -49,7 +50,7 @@ The object count was set to 768, the lowest the architects accept, because the f
 
 ## RTL freeze
 
-The RTL is frozen at commit `c04a279` (run record `2026-12-25-rtl-freeze`, figures from run `2026-12-25-whole-run`). After synthesis it holds 78,909 standard cells of 9,194 um2, and after routing 101,378 cells of 11,640 um2 beside 18,115 um2 of macros. The core is 325.08 by 162.54 um and the die 333.72 by 166.86 um (55,685 um2), a 2:1 outline that the frozen RTL fills to 53.7% after detailed placement. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit `c04a279` (run record `2026-12-25-rtl-freeze`, figures from run `2026-12-25-whole-run`). After synthesis it holds 78,909 standard cells of 9,194 um2, and after routing 101,378 cells of 11,640 um2 beside 18,115 um2 of macros. The core is 325.08 by 162.54 um and the die 333.72 by 166.86 um (55,685 um2), a 2:1 outline that the frozen RTL fills to 53.7% after detailed placement. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test. The repairs of findings IM-19 to IM-21 (Design review) are the RTL changes since release 1.0, each with the test that failed before it.
 
 ## Building and testing
 
@@ -63,6 +64,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 | `make place` | synthesis, floorplan, placement and timing repair |
 | `make signoff` | the whole flow to GDS from a clean checkout, then the full sign-off run (`SIGNOFF_FLAGS`, default `--record`; a release run sets `--release`, which judges the figures against `runs/signoff.csv` instead) and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation, the hand-off views and their check) |
 | `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (a threshold voltage swap on failing paths, clock tree balance scored on the nearly failing paths, slew, load and hold repair on extracted parasitics, buffers at the drivers of nets still over the slew limit, split clock leaves, useful skew that delays the clock of failing capture registers off the port paths, a second slew and hold round on the first round's extraction, a third round with strong buffers at the drivers of slow nets on failing paths, useful skew down to 10 ps of slack, sizing, pin swaps and hold repair, each round routing only the changed nets and each extraction made on a copy of the database by a process of its own, then the swap again, and last an SLVT swap of the registers on paths within 10 ps of failing), from which the finish stage starts; and a whole run that finishes from the routed design instead |
+| `make eco_clean` | the router violations that the routed repair's last route left, routed again with the wires of their nets destroyed; it fails on any violation left, and the finish stage starts from it |
 | `make views` | the hand-off views in `build/nhr/views/`: GDS, LEF abstract, netlist, SPEF and Liberty at SS and FF (one Liberty session a corner), an SDC for each mode that reads on its own, the scan-chain definition, the BIST note and a `MANIFEST` with the commit, the run name (`RUN=`), and the size and sha256 of each file. The SDC is written from `constraints/` with the port delays as numbers, each `-max` delay holding the SS clock arrival and each `-min` delay the FF one, for setup at SS and hold at FF |
 | `make check-views` | reads each view back in a session of its own: the LEF against the die outline, pin sides and order, supply straps and obstructions, each Liberty in OpenSTA and Yosys against the netlist's ports, and each SDC alone with the netlist, the kit's Liberty and the SPEF (no unmatched object, no unconstrained endpoint, setup at SS and hold at FF within 1 ps of the sign-off's figures); then the bad views in `tests/cases/` must fail |
 
