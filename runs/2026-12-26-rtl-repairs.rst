@@ -223,7 +223,14 @@ printed::
    [INFO DRT-0199]   Number of violations = 0.
    eco_clean: 0 violations left
 
-@FINISH2@
+``make finish`` then started from that stage and printed, by the flow's own timer on the finished layout::
+
+   timing final slow: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0
+   timing final fast: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0
+   vt: SLVT 13065 of 93463 cells, 14.0%
+   stream: /var/cache/nhr-run1/nhr/final.gds, 0 faults
+
+The sign-off of this layout did not run in this session.
 
 BIST from the TAP on the final netlist
 --------------------------------------
