@@ -120,9 +120,13 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key
 
 eco: $(BUILD)/eco.odb
 
-# router violations left by the routed repair, routed again with the wires of their nets destroyed
-$(BUILD)/eco_clean.key: $(BUILD)/eco.odb flow/eco_clean.tcl $(FLOW_LIB) FORCE
+# slew on the routed repair's extraction, and the router violations that it left, routed again with new wires
+$(BUILD)/eco_clean.key: $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_clean.tcl flow/extract.tcl \
+		$(FLOW_BLOCK_DIR)/tree_balance.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(key)
+
+# the routed repair's last extraction
+$(BUILD)/eco.spef: $(BUILD)/eco.odb ;
 
 $(BUILD)/eco_clean.odb: $(BUILD)/eco_clean.key
 	$(OPENROAD) flow/eco_clean.tcl 2>&1 | tee $(BUILD)/eco_clean.log | grep -E "Error|^eco_clean:|Number of violations"
