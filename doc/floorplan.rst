@@ -286,7 +286,7 @@ Routed repair
 -------------
 
 The placement and global-route estimates miss the extracted parasitics by tens of picoseconds on long nets, so a
-last repair stage works on the routed design, and the finish stage starts from it. The routing stage extracts the
+repair stage works on the routed design, and the cleanup stage below follows it. The routing stage extracts the
 parasitics after it has saved its database, and the repair reads them from that file. Extraction reorders the wires
 in memory, and a detailed route in the same session then read every routed net as a short (over three million
 markers within its first round). A database saved after such an extraction also loses the router's patches: the
@@ -368,6 +368,26 @@ less than before. The twins share the layout, so no wire changes. In run ``2026-
 18 registers and took the last failing path, from the slot ring head to ``ctx_old_route[8]``, from -1.7 to +6.2 ps.
 In the whole run ``2026-12-25-whole-signoff`` it swapped 9 registers, and setup ended at +10.9 ps.
 
+Cleanup after the routed repair
+-------------------------------
+
+The routed repair checks slew in its first two rounds only, and its remedy, a strong buffer at the driver, cannot
+reach a slew that comes from the wire. In run ``2026-12-26-rtl-repairs`` a scan enable net of 30 loads, spread over
+52 by 44 um behind such a buffer, read 345 ps by the flow's extraction and 359.5 ps at sign-off, against the limit
+of 320 ps, and the pins read nearly the same at FF. The same run's repair rounds also left 261 router violations,
+most between a net of the round and an untouched net, that no round cleared.
+
+The stage ``eco_clean`` follows the routed repair and reads its database and last extraction. Every net over 0.85
+of the slew limit (272 ps) gets a BUFx6f at its driver; a net of more than eight loads first has them split in
+halves across their longer side until each group has at most eight pins within 40 um of half perimeter, and each
+group gets a BUFx6f at its centre. Only the new buffers are legalized, the global router updates the guides, and the
+wires of the changed nets and of the nets in the routed repair's last violation report are destroyed and routed
+again, with antenna repair as in the routing stage. A copy is extracted by a process of its own, and further
+rounds, three at most, take every net still over 0.9 of the limit (288 ps), since sign-off's extraction read 4% more
+slew than the flow's. The stage fails on any router violation or slow net left, and the finish starts from it. In
+run ``2026-12-26-slew-clean`` its first round put 161 buffers on 109 nets and its second one on one net, both routed
+clean, and the worst slew at sign-off was 282.5 ps.
+
 Closure
 -------
 
@@ -397,9 +417,11 @@ named above or in its cell.
      - 8.4 ps at FF, after the 8 ps hold uncertainty
    * - slew and capacitance
      - 1,168 pins over 320 ps at SS (worst 601 ps), load met
-     - ``2026-12-24-head-entry``, no pin over at any corner
+     - ``2026-12-24-head-entry``, no pin over at any corner; missed again in ``2026-12-26-rtl-repairs`` (13 pins,
+       359.5 ps) and met in ``2026-12-26-slew-clean``
      - one scan enable BUFx4 for each 16 flops, slew and load repair on the routed design, buffers at the drivers
-       of slow routed nets
+       of slow routed nets, and the cleanup stage's buffers for groups of loads with a margin for sign-off's
+       extraction
      - worst slew 319.5 ps at SS against 320 ps, worst load 19.25 fF at FF against 23.04 fF
    * - port skew
      - 103.0 ps in ``capture`` against 58.8 ps
@@ -445,3 +467,10 @@ port registers 34.0 ps from the mean against 58.8, clock pin slew 55.0 ps agains
 (2.80% at 1.25 times), SLVT share 13.8% of 92,716 cells, no overflow or router violation, no judged DRC marker on
 116 of 578 windows, and LVS passing. It parted from run ``2026-12-25-whole-signoff`` at the detailed placement after
 the clock tree, and the routed repair closed it.
+
+The current RTL, with the repairs of findings IM-19 to IM-21, was laid out from the RTL in run
+``2026-12-26-rtl-repairs`` and taken through the cleanup stage in run ``2026-12-26-slew-clean``, whose sign-off ends in
+SIGNOFF OPEN with only the recursive full-table goal open. It left these margins: setup +9.5 ps at SS, hold 6.7 ps at
+FF, worst slew 282.5 ps against 320 and load 19.29 fF against 23.04, ``clk`` port registers 44.3 ps from the mean
+against 58.8, clock pin slew 52.3 ps against 60, IR drop 2.39% at 89.9 mW (2.99% at 1.25 times, the smallest margin),
+SLVT share 14.0% of 93,625 cells, no router violation, no judged DRC marker on 116 of 578 windows, and LVS passing.

@@ -335,3 +335,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 from the route, 261 left by the routed repair, 0 after ``make eco_clean``
      - 56.5% at sign-off
+   * - 2026-12-26-slew-clean
+     - stage eco_clean with its slew repair on the routed repair of run ``2026-12-26-rtl-repairs`` (161 buffers on 109 nets in its first round, one in its second), then the finish; sign-off SIGNOFF OPEN with only the recursive goal open, every check passed in all four modes; every own script and the view check passed
+     - met (+9.5 at sign-off)
+     - 0
+     - met (6.7 at sign-off)
+     - 0
+     - 0 after each round of the stage and at sign-off
+     - 56.6% at sign-off

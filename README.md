@@ -2,47 +2,46 @@
 
 Lahtiro-NHR is the recursive next-hop resolution tracker of a provider-edge router ASIC. It holds 768 next-hop objects (`NUM_OBJECTS`), each linked into the dependents list of the route that resolves it. When the FIB update engine reports a route change on the 72-bit event bus, the tracker walks that route's dependents with four lanes, queues each one once in a pending bitmap, looks each one up again in a seven-level IPv4 trie, reads the route, and sends every changed object to the forwarding pipeline on the 48-bit swap bus. Recursive routes are followed to a depth of four. Software loads the tables over AXI4-Lite, and a March C- BIST on all 13 SRAM macros is run from the IEEE 1149.1 TAP or over AXI4-Lite. The block is one flat level, `nhr`, in ASAP7 at 850 MHz.
 
-![layout of run 2026-12-26-rtl-repairs, drawn from its GDS](runs/2026-12-26-rtl-repairs.png)
+![layout of run 2026-12-26-slew-clean, drawn from its GDS](runs/2026-12-26-slew-clean.png)
 
-The picture is drawn from the GDS of run `2026-12-26-rtl-repairs`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
+The picture is drawn from the GDS of run `2026-12-26-slew-clean`: trie levels 1 to 6 along the south edge in walk order, route and object banks 0 and 1 in the west of the middle band, trie level 0 in the hub, and object banks 2 and 3 in the east. The M8 and M9 straps of the power grid cover the whole core. The wide buses enter on the north edge, AXI4-Lite and the TAP on the west.
 
 ## Status
 
-The design at the current commit is **not signed off**. Its RTL repairs three faults of release 1.0: built with 1,024 objects, no walk, mark, recursive update or relink worked; an object or route window command could be queued ahead of events that were already accepted; and a TAP capture at the end of a passing BIST run could show `done` with `pass` clear. Run `2026-12-26-rtl-repairs` (run record of that name) built a new layout of this RTL from the RTL, and it is not clean: the routed repair met setup and hold but left 261 router violations, and its sign-off missed the slew limit on 13 pins (359.5 ps against 320) while every other check passed in all four modes. A cleanup stage, `make eco_clean`, now routes those violations' nets again and left none on that run's database; the layout that starts from it has not been signed off. `signoff/pending` lists every open item with its figure and cause:
+The design at the current commit is **not signed off**: its sign-off ends in `SIGNOFF OPEN`, with every check passed in all four modes and one goal open. Its RTL repairs three faults of release 1.0: built with 1,024 objects, no walk, mark, recursive update or relink worked; an object or route window command could be queued ahead of events that were already accepted; and a TAP capture at the end of a passing BIST run could show `done` with `pass` clear. Run `2026-12-26-rtl-repairs` (run record of that name) built a new layout of this RTL from the RTL, and run `2026-12-26-slew-clean` took its routed repair through the stage `eco_clean`, which repairs slew on the extracted wires and routes the router violations away, to the finish and sign-off. The own scripts, the hand-off views and their check passed on that layout. `signoff/pending` lists the open item with its figure and cause:
 
 - The goal on a full-table change whose recursive routes have dependents and events of their own (change C in Plan, Throughput budget) is missed at 2.066 cycles an object against 2.0 (2.005 at 1,024 objects). The spread and single-list changes meet 2.0.
-- Slew is over 320 ps on 13 pins at SS (worst 359.5 ps) on the layout before the cleanup stage, in every mode.
 
-Release 1.0 is commit `eab1394`, signed off in release run `2026-12-25-release` (run record of that name), and carries the three faults above. Its layout was not changed by ECO, so no ECO script or patch for it is kept, and the repairs wait for a clean layout of the current RTL.
+Release 1.0 is commit `eab1394`, signed off in release run `2026-12-25-release` (run record of that name), and carries the three faults above. Its layout was not changed by ECO, so no ECO script or patch for it is kept; the repairs are in the new layout of the current RTL.
 
 ## Targets and results
 
-Rows name the run that measured them. Run `2026-12-26-rtl-repairs` measured the current RTL on its layout before the cleanup stage; the views and the own scripts on the layout come from release run `2026-12-25-release` of release 1.0.
+Rows name the run that measured them. Run `2026-12-26-slew-clean` measured the current layout at sign-off, with the own scripts, the views and their check; run `2026-12-26-rtl-repairs` built that layout up to the routed repair.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | met in every mode, +7.9 ps at worst (`func`, `capture` and `mbist`) | `2026-12-26-rtl-repairs` |
-| hold at FF | no negative slack | met in every mode, 6.8 ps at worst | `2026-12-26-rtl-repairs` |
-| retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | `2026-12-26-rtl-repairs` (bench `test=workload`) |
-| retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | `2026-12-26-rtl-repairs` (bench `test=single`) |
-| retire rate, full-table change whose recursive routes have dependents | at most 2.0 cycles an object | **2.066, missed** (2.005 at 1,024 objects) | `2026-12-26-rtl-repairs` (bench `test=recursive`), `make bench-1024` |
-| relink rate (not held to a limit) | measured | 25.97 cycles a moved object | `2026-12-26-rtl-repairs` (bench `test=single`) |
-| memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | `2026-12-26-rtl-repairs` (bench `test=bist`) |
-| BIST on the final netlist from the TAP | passes on every macro | started by an Update-DR of `BIST_CTRL`, done after 5,152 cycles, `BIST_STATUS` read through the TAP gives fail 0 for each of the 13 macros; every gate-level run of the bench on the final netlist passes | `2026-12-26-rtl-repairs` (sign-off gate-level `test=bist`) |
-| usable object count | 768 to 1,024 objects | every bench run passes at 768 and at 1,024 objects | `2026-12-26-rtl-repairs` (sign-off bench), `make bench-1024` |
-| macros | 13 at their sizes | 18,114.6 um2 by their LEF outlines | `2026-12-26-rtl-repairs` (sign-off placement) |
-| die area | at most 55,690 um2, the frozen RTL at 53% and 2:1 | 55,684.5 um2 (333.72 by 166.86 um) | `2026-12-26-rtl-repairs` (sign-off) |
-| utilization | 53% | 56.5% after routing with the tree, repair and hold buffers (53.7% after detailed placement in release 1.0) | `2026-12-26-rtl-repairs` (sign-off), `2026-12-25-release` (`make check-floorplan`) |
-| SLVT share | at most 32% of cells | 14.0% of 93,463 cells after the routed repair | `2026-12-26-rtl-repairs` (routed repair) |
-| scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; the shift simulation passed on every chain of release 1.0 | `2026-12-26-rtl-repairs` (flow), `2026-12-25-release` (`make scan-sim`) |
-| four-state reset simulation | no unknown control output after reset | passed on the synthesized and the final netlist of release 1.0 | `2026-12-25-release` (`make xprop-sim`) |
-| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 392.8 ps and `aclk` 395.0 ps mean insertion at SS, 83.0 ps skew including useful skew; port registers at most 56.1 ps from the mean against 58.8; clock pin slew 52.3 ps at TT against 60 | `2026-12-26-rtl-repairs` (sign-off) |
-| routing | signals on M1 to M7, no overflow, no violation | no global overflow; the routed repair's detailed routes left 261 router violations, which sign-off's routing, DRC and LVS checks did not find; `make eco_clean` routed them away | `2026-12-26-rtl-repairs` |
-| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | **missed**: 13 pins over the slew limit at SS, worst 359.5 ps | `2026-12-26-rtl-repairs` |
-| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST at 89.8 mW: 2.39% on the worse rail, so 2.98% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-26-rtl-repairs` |
-| coverage | 90% of lines and branches | 98.1% of lines, 96.1% of branches | `2026-12-26-rtl-repairs` |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-26-rtl-repairs` |
-| sign-off | SIGNOFF PASS in all four modes | **not signed off**: SIGNOFF FAIL on slew (now listed in `signoff/pending`), with the recursive goal open; 26 checks pass | `2026-12-26-rtl-repairs` |
+| clock at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | met in every mode, +9.5 ps at worst (`func`, `capture` and `mbist`) | `2026-12-26-slew-clean` |
+| hold at FF | no negative slack | met in every mode, 6.7 ps at worst | `2026-12-26-slew-clean` |
+| retire rate, spread full-table change | at most 2.0 cycles an object | 1.79 | `2026-12-26-slew-clean` (bench `test=workload`) |
+| retire rate, one route with every object | at most 2.0 cycles an object | 1.531 | `2026-12-26-slew-clean` (bench `test=single`) |
+| retire rate, full-table change whose recursive routes have dependents | at most 2.0 cycles an object | **2.066, missed** (2.005 at 1,024 objects) | `2026-12-26-slew-clean` (bench `test=recursive`), `2026-12-26-rtl-repairs` (`make bench-1024`) |
+| relink rate (not held to a limit) | measured | 25.97 cycles a moved object | `2026-12-26-slew-clean` (bench `test=single`) |
+| memory BIST, all 13 macros | at most 12,000 cycles | 5,152 | `2026-12-26-slew-clean` (bench `test=bist`) |
+| BIST on the final netlist from the TAP | passes on every macro | started by an Update-DR of `BIST_CTRL`, done after 5,152 cycles, `BIST_STATUS` read through the TAP gives fail 0 for each of the 13 macros; every gate-level run of the bench on the final netlist passes | `2026-12-26-slew-clean` (sign-off gate-level `test=bist`) |
+| usable object count | 768 to 1,024 objects | every bench run passes at 768 and at 1,024 objects | `2026-12-26-slew-clean` (sign-off bench), `2026-12-26-rtl-repairs` (`make bench-1024`) |
+| macros | 13 at their sizes | 18,114.6 um2 by their LEF outlines | `2026-12-26-slew-clean` (sign-off placement) |
+| die area | at most 55,690 um2, the frozen RTL at 53% and 2:1 | 55,684.5 um2 (333.72 by 166.86 um) | `2026-12-26-slew-clean` (sign-off) |
+| utilization | 53% | 56.6% after routing with the tree, repair, hold and slew buffers; 53.9% after detailed placement | `2026-12-26-slew-clean` (sign-off, `make check-floorplan`) |
+| SLVT share | at most 32% of cells | 14.0% of 93,625 cells after stage `eco_clean` | `2026-12-26-slew-clean` (`make check-layout`) |
+| scan | 16 chains within five flops | 16 chains of 564 to 565, 4 lockup latches; the shift simulation passed on all 16 chains of the final netlist | `2026-12-26-slew-clean` (`make scan-def`, `make scan-sim`) |
+| four-state reset simulation | no unknown control output after reset | passed on the synthesized and the final netlist, 800 `clk` cycles each | `2026-12-26-slew-clean` (`make xprop-sim`) |
+| clock skew and insertion delay | `aclk` balanced to `clk` at the crossing | `clk` 392.4 ps and `aclk` 396.0 ps mean insertion at SS, 89.0 ps skew including useful skew; `clk` port registers at most 44.3 ps from the mean against 58.8 (`aclk` 61.8 against 117.6); clock pin slew 52.3 ps at TT against 60; at the crossing `aclk` 5.6 ps after `clk` at SS and 13.5 ps at FF | `2026-12-26-slew-clean` (sign-off, `make clock-report`) |
+| routing | signals on M1 to M7, no overflow, no violation | no global overflow; the routed repair left 261 router violations, and stage `eco_clean` routed them and its slew buffers to none; sign-off's routing, DRC (116 of 578 windows) and LVS checks pass | `2026-12-26-slew-clean` |
+| slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | worst slew 282.5 ps at SS, worst load 19.29 fF at FF against 23.04, every port buffered | `2026-12-26-slew-clean` (sign-off) |
+| IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST at 89.9 mW: 2.39% on VDD, so 2.99% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-26-slew-clean` (sign-off) |
+| coverage | 90% of lines and branches | 98.1% of lines, 96.1% of branches | `2026-12-26-slew-clean` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-26-slew-clean` |
+| sign-off | SIGNOFF PASS in all four modes | **not signed off**: SIGNOFF OPEN, every check passed in all four modes, the recursive goal open (listed in `signoff/pending`) | `2026-12-26-slew-clean` |
 
 How closure went is summarized in [Floorplan, Closure](doc/floorplan.rst#closure): each class of check from the first full pass to sign-off, with the run that closed it, the fix at its cause and its margin.
 
@@ -63,8 +62,8 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 | `make tap-sim` | the TAP alone, with the BIST results changing around `tck` edges at the end of a run, at a start and at a core reset; every capture that shows `done` must show one completed run's results |
 | `make place` | synthesis, floorplan, placement and timing repair |
 | `make signoff` | the whole flow to GDS from a clean checkout, then the full sign-off run (`SIGNOFF_FLAGS`, default `--record`; a release run sets `--release`, which judges the figures against `runs/signoff.csv` instead) and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation, the hand-off views and their check) |
-| `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (a threshold voltage swap on failing paths, clock tree balance scored on the nearly failing paths, slew, load and hold repair on extracted parasitics, buffers at the drivers of nets still over the slew limit, split clock leaves, useful skew that delays the clock of failing capture registers off the port paths, a second slew and hold round on the first round's extraction, a third round with strong buffers at the drivers of slow nets on failing paths, useful skew down to 10 ps of slack, sizing, pin swaps and hold repair, each round routing only the changed nets and each extraction made on a copy of the database by a process of its own, then the swap again, and last an SLVT swap of the registers on paths within 10 ps of failing), from which the finish stage starts; and a whole run that finishes from the routed design instead |
-| `make eco_clean` | the router violations that the routed repair's last route left, routed again with the wires of their nets destroyed; it fails on any violation left, and the finish stage starts from it |
+| `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (a threshold voltage swap on failing paths, clock tree balance scored on the nearly failing paths, slew, load and hold repair on extracted parasitics, buffers at the drivers of nets still over the slew limit, split clock leaves, useful skew that delays the clock of failing capture registers off the port paths, a second slew and hold round on the first round's extraction, a third round with strong buffers at the drivers of slow nets on failing paths, useful skew down to 10 ps of slack, sizing, pin swaps and hold repair, each round routing only the changed nets and each extraction made on a copy of the database by a process of its own, then the swap again, and last an SLVT swap of the registers on paths within 10 ps of failing), which stage `eco_clean` follows; and a whole run that finishes from the routed design instead |
+| `make eco_clean` | the last repair of the routed design, on the routed repair's extraction: every net over 0.85 of the 320 ps slew limit gets a strong buffer at its driver, after a buffer for each group of loads within 40 um where it has more than eight; only the new buffers are legalized, and their nets are routed again with the nets of the router violations that the routed repair's last route left, their wires destroyed; each round is extracted by a process of its own, further rounds (three at most) take the nets still over 0.9 of the limit, and the stage fails on any router violation or slow net left; the finish stage starts from it |
 | `make views` | the hand-off views in `build/nhr/views/`: GDS, LEF abstract, netlist, SPEF and Liberty at SS and FF (one Liberty session a corner), an SDC for each mode that reads on its own, the scan-chain definition, the BIST note and a `MANIFEST` with the commit, the run name (`RUN=`), and the size and sha256 of each file. The SDC is written from `constraints/` with the port delays as numbers, each `-max` delay holding the SS clock arrival and each `-min` delay the FF one, for setup at SS and hold at FF |
 | `make check-views` | reads each view back in a session of its own: the LEF against the die outline, pin sides and order, supply straps and obstructions, each Liberty in OpenSTA and Yosys against the netlist's ports, and each SDC alone with the netlist, the kit's Liberty and the SPEF (no unmatched object, no unconstrained endpoint, setup at SS and hold at FF within 1 ps of the sign-off's figures); then the bad views in `tests/cases/` must fail |
 
@@ -72,7 +71,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 
 ## Hand-off views
 
-`make views` builds the set that chip integration takes, and `make check-views` reads each file back. `make signoff` runs both at its end, after the sign-off, so a whole run from a clean checkout delivers them. `RUN=` names the run in the manifest. The set of release 1.0 was built and checked by release run `2026-12-25-release`, whose record gives its manifest with the size and SHA-256 of each file, and the view check's lines.
+`make views` builds the set that chip integration takes, and `make check-views` reads each file back. `make signoff` runs both at its end, after the sign-off, so a whole run from a clean checkout delivers them. `RUN=` names the run in the manifest. The set of the current layout was built and checked by run `2026-12-26-slew-clean`, and that of release 1.0 by release run `2026-12-25-release`; each run record gives its manifest with the size and SHA-256 of each file, and the view check's lines.
 
 | file in `build/nhr/views/` | view |
 |---|---|
