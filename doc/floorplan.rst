@@ -373,8 +373,8 @@ Cleanup after the routed repair
 
 The routed repair checks slew in its first two rounds only, and its remedy, a strong buffer at the driver, cannot
 reach a slew that comes from the wire. In run ``2026-12-26-rtl-repairs`` a scan enable net of 30 loads, spread over
-52 by 44 um behind such a buffer, read 345 ps by the flow's extraction and 359.5 ps at sign-off, against the limit
-of 320 ps, and the pins read nearly the same at FF. The same run's repair rounds also left 261 router violations,
+52 by 44 um behind such a buffer, read 359.5 ps at sign-off and by the flow's extraction alike, against the limit
+of 320 ps, and 343 ps at FF. The same run's repair rounds also left 261 router violations,
 most between a net of the round and an untouched net, that no round cleared.
 
 The stage ``eco_clean`` follows the routed repair and reads its database and last extraction. Every net over 0.85
@@ -383,8 +383,9 @@ halves across their longer side until each group has at most eight pins within 4
 group gets a BUFx6f at its centre. Only the new buffers are legalized, the global router updates the guides, and the
 wires of the changed nets and of the nets in the routed repair's last violation report are destroyed and routed
 again, with antenna repair as in the routing stage. A copy is extracted by a process of its own, and further
-rounds, three at most, take every net still over 0.9 of the limit (288 ps), since sign-off's extraction read 4% more
-slew than the flow's. The stage fails on any router violation or slow net left, and the finish starts from it. In
+rounds, three at most, take every net still over 0.9 of the limit (288 ps). Sign-off extracts with the same rules,
+and its SPEF of run ``2026-12-26-slew-clean`` equals the flow's but for the date; the margins cover slews that move
+by a few picoseconds when other nets are routed beside them. The stage fails on any router violation or slow net left, and the finish starts from it. In
 run ``2026-12-26-slew-clean`` its first round put 161 buffers on 109 nets and its second one on one net, both routed
 clean, and the worst slew at sign-off was 282.5 ps.
 

@@ -14,9 +14,10 @@ foreach corner {slow fast} {
 read_constraints_on_tree
 
 # slew on the extracted wires
-# Sign-off's extraction read 4% more slew than the flow's on the nets of run 2026-12-26-rtl-repairs (359.5 against
-# 345.0 ps at wire1303/A, the limit being 320 ps), so no net may stay over 0.9 of the limit. Nets are repaired from
-# 0.85 of it, since a route of other nets beside them moved slews by up to 3 ps on that database.
+# The flow's extraction gives sign-off's slews (359.46 ps at wire1303/A on the routed repair of run
+# 2026-12-26-rtl-repairs in both), and the finish adds only fill. No net may stay over 0.9 of the 320 ps limit, and
+# nets are repaired from 0.85 of it, since the route of other nets beside them moved slews by up to 3 ps in a trial
+# on that database.
 set slew_limit_ps 320.0
 set slew_check_ps [expr {0.9 * $slew_limit_ps}]
 set slew_repair_ps [expr {0.85 * $slew_limit_ps}]

@@ -22,8 +22,12 @@ final database, four threads each.
 Cause of the slew misses
 ------------------------
 
-The flow's own extraction of the finished layout of run ``2026-12-26-rtl-repairs`` read the same pins as sign-off,
-4% lower (345.0 ps at ``wire1303/A`` against sign-off's 359.5 ps). Twelve of the 13 pins are on one net, ``net11411``
+The flow's extraction of the routed repair's database, which the stage reads, gives sign-off's slews: 359.46 ps at
+``wire1303/A`` in both. (The stage's comment at commit ``551a9fd`` gave sign-off a 4% higher reading, from 345.0 ps
+read on the finished layout of the first form of the cleanup stage against sign-off's 359.5 ps on the layout before
+it: two layouts. The comment was corrected afterwards, with no other change to the stage. On this run's final layout
+sign-off's SPEF equals the flow's apart from its date line.) Twelve of the 13
+pins are on one net, ``net11411``
 of the scan enable tree: a BUFx6f that the routed repair's second round put at the driver, at (161, 57) um, drives 30
 loads (29 BUFx4 scan enable buffers and the BUFx16f ``wire1303``) spread from x = 103 to 155 um and y = 40 to 84 um,
 with 39.5 fF of routed wire. The same pins read 343 to 345 ps at FF too, so the slew comes from the wire's
@@ -46,7 +50,7 @@ those of the router violations:
 * the wires of the changed nets and of the 273 nets in the routed repair's last violation report are destroyed and
   the detailed router routes them, with antenna repair as in the routing stage;
 * a copy of the database is extracted by a process of its own, and further rounds, three at most, take every net
-  still over 0.9 of the limit (288 ps), the margin for sign-off's 4% higher reading;
+  still over 0.9 of the limit (288 ps), a margin for slews that move when other nets are routed beside them;
 * the stage fails on any router violation or slow net left; output ports are named and left to their port buffers.
 
 Two trials came first on the same database. In the first, every slow net over 288 ps got either groups of loads or,
@@ -227,9 +231,11 @@ at SS) differ from the sign-off's by the port delays, which hold one corner's cl
 Unchecked
 ---------
 
-The flow's extraction reads output port ``scan_out[7]`` at 352.8 ps and ``scan_out[11]`` at 320.2 ps of slew, which the
-stage leaves to their port buffers; sign-off's slew report names no port in any mode, and the cause of the difference
-was not looked at. Why the routed repair's rounds left 261 router violations that a route of the same nets with
+Output port ``scan_out[7]`` reads 352.8 ps of slew and ``scan_out[11]`` 320.2 ps, by the flow's extraction and by
+sign-off's SPEF alike. No limit applies there: the 320 ps limit is Liberty's, on cell input pins, and the SDC sets
+none on ports, so sign-off judges none. The stage names such ports and leaves them. The port buffer of
+``scan_out[7]``, a BUFx2, stands at (132, 163) um on the north edge, 163 um from its pin at (157, 0) on the south
+edge, over 27.9 fF of wire; why it was placed there was not looked at. Why the routed repair's rounds left 261 router violations that a route of the same nets with
 their wires destroyed clears is still not known. The sign-off's notes name what it left out or estimated: the DRC
 deck ran on 116 of the die's 578 windows and did not judge 73,499 markers in 16 rules that stock blocks break, the
 kit has no LVS deck, paths through the macros are timed with typical views only, macro power is the specified
