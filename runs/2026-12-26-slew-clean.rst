@@ -4,20 +4,22 @@ Slew cleanup: stage eco_clean on the routed repair, to sign-off
 This run takes the routed repair of run ``2026-12-26-rtl-repairs`` (the same build folder, so every stage up to and
 including ``eco`` is that run's) through the stage ``eco_clean`` of commit ``551a9fd`` and the finish stage, and signs
 off the result. The sign-off of run ``2026-12-26-rtl-repairs`` had missed the slew limit on 13 pins. In the run's
-clone, checked out at commit ``ffb3e54`` (which adds only the removal of the slew row from ``signoff/pending``), on
-cores 0 to 7::
+clone, with the files of commit ``551a9fd`` (commit ``ffb3e54`` after it removes only the slew row from
+``signoff/pending``), with no core affinity set::
 
-   make eco_clean THREADS=8 -o build/nhr/eco.odb
-   make finish THREADS=8 -o build/nhr/eco.odb
+   make eco_clean THREADS=8 -o /var/cache/nhr-run1/nhr/eco.odb
+   make finish THREADS=8 -o /var/cache/nhr-run1/nhr/eco.odb
 
-``-o`` keeps make from looking behind the routed repair's database: the clone's ``design.json`` carries the two
+with ``build`` linked to ``/var/cache/nhr-run1`` (make names the stage files by the link's target). ``-o`` keeps make
+from looking behind the routed repair's database: the clone's ``design.json`` carries the two
 bench runs that later commits added, which changes the synthesis key and nothing that the layout reads. The
 sign-off then ran from a clone of ``ffb3e54`` on the same build folder::
 
    signoff run signoff/nhr.toml -j 10 --record --out build/signoff/full
 
 and the own scripts, ``make views RUN=2026-12-26-slew-clean`` and ``make check-views`` ran in the run's clone on the
-final database, four threads each.
+final database, four threads each (``CLOCK_DB`` set to the final database, and ``-o`` on the synthesized netlist and
+the routed repair's database).
 
 Cause of the slew misses
 ------------------------
