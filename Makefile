@@ -3,7 +3,8 @@ SHELL := /bin/bash
 
 BLOCK ?= nhr
 DESIGN_JSON ?= design.json
-THREADS ?= 8
+# a layout repeats exactly only at the thread count that built it
+THREADS ?= 12
 BUILD := $(shell readlink -m build)/$(BLOCK)
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -251,13 +252,13 @@ BENCH_RTL ?= rtl
 bench-1024:
 	$(PYTHON_EXE) scripts/bench_objects.py --objects 1024 --rtl $(BENCH_RTL) --work $(BUILD)/bench_1024
 
-# the TAP alone, with BIST results arriving around tck edges
-TAP_RTL ?= rtl/nhr_tap.sv
+# the TAP and the BIST controller, with run ends, starts and core resets around tck edges
+TAP_RTL ?= rtl/nhr_tap.sv rtl/nhr_mbist.sv rtl/nhr_sync.sv rtl/nhr_clock_gate.sv
 
 tap-sim:
 	@mkdir -p $(BUILD)/tap_sim
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module nhr_tap_tb \
-	  -Mdir $(BUILD)/tap_sim/obj tb/nhr_tap_tb.sv $(TAP_RTL) rtl/nhr_sync.sv > $(BUILD)/tap_sim/build.log 2>&1 || \
+	  -Mdir $(BUILD)/tap_sim/obj tb/nhr_tap_tb.sv tb/asap7_icg.v $(TAP_RTL) > $(BUILD)/tap_sim/build.log 2>&1 || \
 	  { tail -20 $(BUILD)/tap_sim/build.log; exit 1; }
 	$(BUILD)/tap_sim/obj/Vnhr_tap_tb | grep -v "^- " | tee $(BUILD)/tap_sim/sim.log
 	! grep -q "ERROR" $(BUILD)/tap_sim/sim.log && grep -qx "TAP PASS" $(BUILD)/tap_sim/sim.log

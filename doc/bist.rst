@@ -82,7 +82,7 @@ A run is started and read in four steps:
    * - 11 + 9k to 4 + 9k
      - first failing row of macro k
 
-``running`` and ``done`` reach the TAP through a two-stage synchronizer on ``tck``, so they lag the core by up to three ``tck`` periods. The TAP keeps a copy of ``pass``, the 13 fail flags and the first failing rows, which follows the core's values while the synchronized ``done`` is clear and holds them while it is set. A capture shows ``pass``, the fail flags and the rows only while the synchronized ``done`` is set, and zero otherwise. A capture that shows ``done`` therefore shows the pass flag and results of one completed run. This holds at the start of a run and at a core reset too, where the core clears ``done`` and the results on the same ``clk`` edge. A macro that passed reads fail 0 and row 0. A failed macro gives the first row at which any of its reads mismatched.
+``running`` reaches the TAP through a two-stage synchronizer on ``tck``, so it lags the core by up to three ``tck`` periods. ``done``, ``pass``, the 13 fail flags and the first failing rows reach the TAP together as one report word. Two ``clk`` cycles after each change of ``done`` the core writes the word and flips a report toggle. The TAP loads the word into its copy once the toggle has passed its own two-stage synchronizer, and returns the toggle to the core through another. The core writes the next word only after the returned toggle has reached it, so a word never changes while the TAP loads it, however slow or stopped ``tck`` is. A capture shows the copy, so one that shows ``done`` shows the pass flag and results of one completed run, and one with ``done`` clear reads zero in those bits. The copy follows a change within four ``tck`` periods and two ``clk`` cycles. A change made while the word before it is still on its way waits for that word, so the copy can take up to eight ``tck`` periods and five ``clk`` cycles. This is the case when a run starts and ends while ``tck`` is stopped: once ``tck`` runs again, captures may show the earlier run for up to four periods and ``done`` clear for up to four more, and then show the new run. A core reset, and a TAP reset, make the core send its word again, so the copy shows ``done`` clear after a core reset and is loaded again after a TAP reset. A macro that passed reads fail 0 and row 0. A failed macro gives the first row at which any of its reads mismatched.
 
 Running over AXI4-Lite
 ----------------------
@@ -136,7 +136,7 @@ Abort and reset
      - ends any run and clears ``done``, the results and the run count
      - 4 or 5 after ``rst_n`` falls at its pin
 
-At that edge ``running`` clears and the macros return to the core. The tracker is disabled on the next edge, or on the same edge for ``rst_n``, and ``done`` stays clear. The ranges allow for a first synchronizer stage that takes the change one edge late, and for ``aresetn`` also for the phase of ``aclk``. The results registered so far are left in place but are not valid. A start and an abort in the same cycle are taken as an abort, and a start while a run is in progress is ignored. A TAP request reaches the core through a synchronizer and an edge detector. Requests are ignored while ``trst_n`` is asserted, because ``trst_n`` clears the request toggles. A core reset clears the synchronizer, so a request is lost if the rising edge of ``tck`` that leaves Update-DR comes before the core leaves reset, at the fourth or fifth ``clk`` edge after ``rst_n`` rises at its pin. A request whose edge comes after the fifth is taken.
+At that edge ``running`` clears and the macros return to the core. The tracker is disabled on the next edge, or on the same edge for ``rst_n``, and ``done`` stays clear. The ranges allow for a first synchronizer stage that takes the change one edge late, and for ``aresetn`` also for the phase of ``aclk``. The results registered so far are left in place but are not valid. A start and an abort in the same cycle are taken as an abort, and a start while a run is in progress is ignored. A TAP request is one toggle, which reaches the core through a synchronizer and an edge detector, and the start and abort bits of its Update-DR are held beside it until the next Update-DR of ``BIST_CTRL``. The core reads both bits in the cycle in which it sees the toggle change, so an Update-DR with both bits set is taken as an abort however the wires are skewed. Requests are ignored while ``trst_n`` is asserted, because ``trst_n`` clears the toggle and the bits. A core reset clears the synchronizer, so a request is lost if the rising edge of ``tck`` that leaves Update-DR comes before the core leaves reset, at the fourth or fifth ``clk`` edge after ``rst_n`` rises at its pin. A request whose edge comes after the fifth is taken.
 
 After a run
 -----------

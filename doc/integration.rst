@@ -81,7 +81,7 @@ Each clock has its own active-low reset. ``rst_n`` and ``aresetn`` are synchroni
      - 40 ns
      - none
 
-At power-up all three resets should be asserted together and held until ``clk`` and ``aclk`` run. ``trst_n`` must be asserted at power-up even if the TAP is not used, because the TAP's BIST start and abort requests cross into the core as toggles, and an unreset TAP could start a run. The resets can be released in any order. Core registers answer SLVERR until ``rst_n`` has been released through its synchronizer. The release reaches the core registers four or five ``clk`` edges after the pin rises and the AXI4-Lite side up to one ``aclk`` edge later, so software should wait about six ``clk`` cycles before its first access to them.
+At power-up all three resets should be asserted together and held until ``clk`` and ``aclk`` run. ``trst_n`` must be asserted at power-up even if the TAP is not used, because the TAP's BIST requests cross into the core as a toggle, so an unreset TAP could start a run, and the BIST report needs a known toggle returned from the TAP. The resets can be released in any order. Core registers answer SLVERR until ``rst_n`` has been released through its synchronizer. The release reaches the core registers four or five ``clk`` edges after the pin rises and the AXI4-Lite side up to one ``aclk`` edge later, so software should wait about six ``clk`` cycles before its first access to them.
 
 After every core reset the tracker is disabled. The tables keep their contents through ``rst_n`` alone, and software brings the block up in this order:
 

@@ -849,8 +849,15 @@ module nhr #(
     );
 
     // memory test
-    logic         tap_start_toggle;
-    logic         tap_abort_toggle;
+    logic         tap_request_toggle;
+    logic         tap_request_start;
+    logic         tap_request_abort;
+    logic         tap_report_taken;
+    logic         bist_report_toggle;
+    logic         bist_report_done;
+    logic         bist_report_pass;
+    logic [12:0]  bist_report_fail;
+    logic [103:0] bist_report_first_addr;
 
     nhr_mbist u_mbist (
         .clk(clk),
@@ -860,8 +867,10 @@ module nhr #(
         .inject(bist_inject),
         .test_enable(scan_en),
         .axi_rst_n(axi_rst_n),
-        .tap_start_toggle(tap_start_toggle),
-        .tap_abort_toggle(tap_abort_toggle),
+        .tap_request_toggle(tap_request_toggle),
+        .tap_request_start(tap_request_start),
+        .tap_request_abort(tap_request_abort),
+        .tap_report_taken(tap_report_taken),
         .trst_n(trst_n),
         .tracker_idle(bist_idle),
         .hold_request(hold_request),
@@ -880,7 +889,12 @@ module nhr #(
         .pass(bist_pass),
         .runs(bist_runs),
         .fail(bist_fail),
-        .first_addr(bist_first_addr)
+        .first_addr(bist_first_addr),
+        .report_toggle(bist_report_toggle),
+        .report_done(bist_report_done),
+        .report_pass(bist_report_pass),
+        .report_fail(bist_report_fail),
+        .report_first_addr(bist_report_first_addr)
     );
 
     nhr_tap u_tap (
@@ -889,13 +903,16 @@ module nhr #(
         .tap_tms(tap_tms),
         .tap_tdi(tap_tdi),
         .tap_tdo(tap_tdo),
-        .start_toggle(tap_start_toggle),
-        .abort_toggle(tap_abort_toggle),
+        .request_toggle(tap_request_toggle),
+        .request_start(tap_request_start),
+        .request_abort(tap_request_abort),
         .running(bist_running),
-        .done(bist_done),
-        .pass(bist_pass),
-        .fail(bist_fail),
-        .first_addr(bist_first_addr)
+        .report_toggle(bist_report_toggle),
+        .report_done(bist_report_done),
+        .report_pass(bist_report_pass),
+        .report_fail(bist_report_fail),
+        .report_first_addr(bist_report_first_addr),
+        .report_taken(tap_report_taken)
     );
 
 endmodule

@@ -5,8 +5,10 @@ module nhr_mbist (
     input  logic                  start_axi,
     input  logic                  abort_axi,
     input  logic                  axi_rst_n,
-    input  logic                  tap_start_toggle,
-    input  logic                  tap_abort_toggle,
+    input  logic                  tap_request_toggle,
+    input  logic                  tap_request_start,
+    input  logic                  tap_request_abort,
+    input  logic                  tap_report_taken,
     input  logic                  trst_n,
 
     input  logic                  tracker_idle,
@@ -30,7 +32,13 @@ module nhr_mbist (
     output logic                  pass,
     output logic [7:0]            runs,
     output logic [12:0]           fail,
-    output logic [103:0]          first_addr
+    output logic [103:0]          first_addr,
+
+    output logic                  report_toggle,
+    output logic                  report_done,
+    output logic                  report_pass,
+    output logic [12:0]           report_fail,
+    output logic [103:0]          report_first_addr
 );
 
     typedef enum logic [1:0] {
@@ -42,49 +50,47 @@ module nhr_mbist (
 
     // tap requests
     logic trst_sync;
-    logic start_toggle_sync;
-    logic abort_toggle_sync;
+    logic request_toggle_sync;
     logic trst_delayed;
     logic trst_settled;
-    logic start_toggle_delayed;
-    logic start_toggle_seen;
-    logic abort_toggle_delayed;
-    logic abort_toggle_seen;
+    logic request_toggle_delayed;
+    logic request_toggle_seen;
+    logic request_tap;
     logic start_tap;
     logic abort_tap;
 
     nhr_sync #(
-        .WIDTH(3)
+        .WIDTH(2)
     ) u_tap_sync (
         .clk(clk),
         .rst_n(rst_n),
-        .d({trst_n, tap_abort_toggle, tap_start_toggle}),
-        .q({trst_sync, abort_toggle_sync, start_toggle_sync})
+        .d({trst_n, tap_request_toggle}),
+        .q({trst_sync, request_toggle_sync})
     );
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             trst_delayed <= 1'b0;
             trst_settled <= 1'b0;
-            start_toggle_delayed <= 1'b0;
-            start_toggle_seen <= 1'b0;
-            abort_toggle_delayed <= 1'b0;
-            abort_toggle_seen <= 1'b0;
+            request_toggle_delayed <= 1'b0;
+            request_toggle_seen <= 1'b0;
         end else begin
             trst_delayed <= trst_sync;
             trst_settled <= trst_delayed;
-            start_toggle_delayed <= start_toggle_sync;
-            start_toggle_seen <= start_toggle_delayed;
-            abort_toggle_delayed <= abort_toggle_sync;
-            abort_toggle_seen <= abort_toggle_delayed;
+            request_toggle_delayed <= request_toggle_sync;
+            request_toggle_seen <= request_toggle_delayed;
         end
     end
 
-    // trst_n clears the toggles at the moment it is asserted, and the two can leave the
-    // synchronizer a cycle apart. the toggles are compared one stage later than trst_sync, and
+    // trst_n clears the toggle at the moment it is asserted, and the two can leave the
+    // synchronizer a cycle apart. the toggle is compared one stage later than trst_sync, and
     // trst_settled covers the refill after a core reset, so neither shows as a request.
-    assign start_tap = (start_toggle_delayed != start_toggle_seen) && trst_sync && trst_settled;
-    assign abort_tap = (abort_toggle_delayed != abort_toggle_seen) && trst_sync && trst_settled;
+    assign request_tap = (request_toggle_delayed != request_toggle_seen) && trst_sync && trst_settled;
+
+    // The start and abort bits are held in the TAP from the Update-DR that flips the toggle until the
+    // next one, so both are read in one cycle here, at least two cycles after they last changed.
+    assign start_tap = request_tap && tap_request_start;
+    assign abort_tap = request_tap && tap_request_abort;
 
     // run control
     bist_state_t state;
@@ -351,6 +357,63 @@ module nhr_mbist (
                 fail[m] <= 1'b1;
                 first_addr[8 * m +: 8] <= addr_compare;
             end
+        end
+    end
+
+    // status report to the tap
+    // Each change of done is sent to the TAP as a new word with a flip of report_toggle. The next word
+    // waits until the TAP returns the toggle on report_taken, so a word never changes while the TAP
+    // loads it. A core reset, and a TAP reset seen through trst_sync, send the word again, so the TAP
+    // learns of the core reset and reloads after its own.
+    logic report_taken_sync;
+    logic report_idle;
+    logic report_fresh;
+    logic done_delayed;
+
+    // no reset, because a core reset sets the toggle against this one
+    nhr_sync #(
+        .WIDTH(1)
+    ) u_report_sync (
+        .clk(clk),
+        .rst_n(1'b1),
+        .d(tap_report_taken),
+        .q(report_taken_sync)
+    );
+
+    assign report_idle = report_toggle == report_taken_sync;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            report_toggle <= !report_taken_sync;
+            report_done <= 1'b0;
+        end else if (!trst_sync) begin
+            report_toggle <= !report_taken_sync;
+        end else if (report_idle && !report_fresh) begin
+            report_toggle <= !report_toggle;
+            report_done <= done;
+        end
+    end
+
+    // a done that falls and rises again while a word is on its way still gives a new word
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            done_delayed <= 1'b0;
+            report_fresh <= 1'b1;
+        end else begin
+            done_delayed <= done;
+            if (done != done_delayed) begin
+                report_fresh <= 1'b0;
+            end else if (trst_sync && report_idle) begin
+                report_fresh <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && trst_sync && report_idle && !report_fresh && done) begin
+            report_pass <= pass;
+            report_fail <= fail;
+            report_first_addr <= first_addr;
         end
     end
 

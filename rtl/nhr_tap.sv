@@ -5,14 +5,17 @@ module nhr_tap (
     input  logic         tap_tdi,
     output logic         tap_tdo,
 
-    output logic         start_toggle,
-    output logic         abort_toggle,
+    output logic         request_toggle,
+    output logic         request_start,
+    output logic         request_abort,
 
     input  logic         running,
-    input  logic         done,
-    input  logic         pass,
-    input  logic [12:0]  fail,
-    input  logic [103:0] first_addr
+    input  logic         report_toggle,
+    input  logic         report_done,
+    input  logic         report_pass,
+    input  logic [12:0]  report_fail,
+    input  logic [103:0] report_first_addr,
+    output logic         report_taken
 );
 
     typedef enum logic [3:0] {
@@ -95,44 +98,62 @@ module nhr_tap (
 
     // bist status seen from tck
     logic running_sync;
-    logic done_sync;
+    logic report_toggle_sync;
+    logic done_copy;
     logic pass_copy;
     logic [12:0] fail_copy;
     logic [103:0] first_addr_copy;
     logic [STATUS_BITS-1:0] status_capture;
 
-    // no reset, so that trst_n stays a pure asynchronous reset; the synchronizer refills long
+    // no reset, so that trst_n stays a pure asynchronous reset; the synchronizers refill long
     // before the first Capture-DR
     nhr_sync #(
-        .WIDTH(2)
+        .WIDTH(1)
     ) u_status_sync (
         .clk(tck),
         .rst_n(1'b1),
-        .d({done, running}),
-        .q({done_sync, running_sync})
+        .d(running),
+        .q(running_sync)
     );
 
-    // results copy
-    // The copy follows the results until the synchronized done rises and then holds, so every capture
-    // that shows done shows one run's results. A start or core reset clears done and the results in one
-    // clk edge, which the synchronizer sees only two tck edges later.
+    nhr_sync #(
+        .WIDTH(1)
+    ) u_report_sync (
+        .clk(tck),
+        .rst_n(1'b1),
+        .d(report_toggle),
+        .q(report_toggle_sync)
+    );
+
+    // report copy
+    // The core holds a word until report_taken returns its toggle, so the copy loads a settled word.
     always_ff @(posedge tck) begin
-        if (!done_sync) begin
-            pass_copy <= pass;
-            fail_copy <= fail;
-            first_addr_copy <= first_addr;
+        if (report_toggle_sync != report_taken) begin
+            done_copy <= report_done;
+            pass_copy <= report_pass;
+            fail_copy <= report_fail;
+            first_addr_copy <= report_first_addr;
+        end
+    end
+
+    // trst_n makes the core send its word again
+    always_ff @(posedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            report_taken <= 1'b0;
+        end else begin
+            report_taken <= report_toggle_sync;
         end
     end
 
     always_comb begin
         status_capture = '0;
         status_capture[0] = running_sync;
-        status_capture[1] = done_sync;
-        status_capture[2] = done_sync && pass_copy;
+        status_capture[1] = done_copy;
+        status_capture[2] = done_copy && pass_copy;
         for (int k = 0; k < 13; k++) begin
-            status_capture[3 + 9 * k] = done_sync && fail_copy[k];
+            status_capture[3 + 9 * k] = done_copy && fail_copy[k];
             for (int b = 0; b < 8; b++) begin
-                status_capture[4 + 9 * k + b] = done_sync && first_addr_copy[8 * k + b];
+                status_capture[4 + 9 * k + b] = done_copy && first_addr_copy[8 * k + b];
             end
         end
     end
@@ -157,13 +178,17 @@ module nhr_tap (
     end
 
     // bist requests
+    // The start and abort bits stay put until the next Update-DR of BIST_CTRL, so the core reads both
+    // in the one cycle in which it sees the toggle change.
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
-            start_toggle <= 1'b0;
-            abort_toggle <= 1'b0;
-        end else if (state == UPDATE_DR && instruction == BIST_CTRL) begin
-            start_toggle <= start_toggle ^ data_shift[0];
-            abort_toggle <= abort_toggle ^ data_shift[1];
+            request_toggle <= 1'b0;
+            request_start <= 1'b0;
+            request_abort <= 1'b0;
+        end else if (state == UPDATE_DR && instruction == BIST_CTRL && data_shift[1:0] != 2'b00) begin
+            request_toggle <= !request_toggle;
+            request_start <= data_shift[0];
+            request_abort <= data_shift[1];
         end
     end
 

@@ -86,24 +86,42 @@ reason = "IEEE 1149.1 asks for an asynchronous TAP reset, so trst_n clears the T
 # tck into clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["tap_start_toggle_reg", "tap_abort_toggle_reg"]
+from = ["tap_request_toggle_reg"]
 to = ["u_mbist.u_tap_sync.capture*"]
-reason = "start and abort requests are toggles held until the next TAP update, far longer than two core cycles"
-
-# clk into tck
-# the BIST result registers take the names of the nets that leave u_mbist
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_done_reg", "bist_running_reg"]
-to = ["u_tap.u_status_sync.capture*"]
-reason = "running and done are levels that stay put for a whole BIST run or until the next start"
+reason = "a BIST request is one toggle, held until the next TAP update, far longer than two core cycles"
 
 [[crossing]]
 scheme = "qualified"
-from = ["bist_pass_reg", "bist_fail[*]_reg", "bist_first_addr[*]_reg"]
-to = ["u_tap.pass_copy*", "u_tap.fail_copy*", "u_tap.first_addr_copy*"]
-gated_by = ["u_tap.u_status_sync.capture*"]
-reason = "pass, fail and first_addr are set with done or before it, and the TAP's copy loads them only while the synchronized done is clear and holds them while it is set"
+from = ["tap_request_start_reg", "tap_request_abort_reg"]
+gated_by = ["u_mbist.u_tap_sync.capture*"]
+reason = "the start and abort bits change with the request toggle and stay put until the next TAP update, and the core reads both in the one cycle in which the synchronized toggle shows a change, two cycles or more after they last changed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap_report_taken_reg"]
+to = ["u_mbist.u_report_sync.capture*"]
+reason = "the TAP returns the report toggle that it has loaded, and it changes once for each word"
+
+# clk into tck
+# the report registers take the names of the nets that leave u_mbist
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_running_reg"]
+to = ["u_tap.u_status_sync.capture*"]
+reason = "running is a level that stays put for a whole BIST run or until the next start"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_report_toggle_reg"]
+to = ["u_tap.u_report_sync.capture*"]
+reason = "the report toggle changes once for each word, and the next change waits until the TAP has returned it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_report_done_reg", "bist_report_pass_reg", "bist_report_fail[*]_reg", "bist_report_first_addr[*]_reg"]
+to = ["u_tap.done_copy*", "u_tap.pass_copy*", "u_tap.fail_copy*", "u_tap.first_addr_copy*"]
+gated_by = ["u_tap.u_report_sync.capture*"]
+reason = "the report word changes only with the report toggle and only after the TAP has returned the toggle before it, so it is settled while the synchronized toggle makes the TAP load it"
 
 # tester ports, at 100 MHz in every mode
 [[timing.port]]

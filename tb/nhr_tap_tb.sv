@@ -2,48 +2,164 @@
 
 module nhr_tap_tb;
 
+  localparam real CLK_PERIOD_NS = 1.176;
   localparam real TCK_PERIOD_NS = 40.0;
-  localparam real SKEW_NS = 0.1;
   localparam int STATUS_BITS = 120;
+  localparam bit [3:0] BIST_CTRL = 4'b0010;
   localparam bit [3:0] BIST_STATUS = 4'b0011;
 
-  // capture edges from one before the arrival edge to four after it
+  // capture edges from one before the end or start of a run to eight after it
   localparam int FIRST_POSITION = -1;
-  localparam int LAST_POSITION = 4;
-  localparam int IDLE_STEPS = 6;
+  localparam int LAST_POSITION = 8;
+  localparam int IDLE_STEPS = 12;
 
-  logic         tck = 0;
-  logic         trst_n = 1;
-  logic         tap_tms = 1;
-  logic         tap_tdi = 0;
-  wire          tap_tdo;
-  wire          start_toggle;
-  wire          abort_toggle;
-  logic         running = 0;
-  logic         done = 0;
-  logic         pass = 0;
-  logic [12:0]  fail = '0;
-  logic [103:0] first_addr = '0;
+  // a capture this many tck edges after the last change shows it
+  localparam int SETTLED_EDGES = 8;
 
-  nhr_tap dut (
+  logic clk = 0;
+  logic rst_n = 0;
+  logic tck = 0;
+  bit   tck_run = 1;
+  logic trst_n = 0;
+  logic tap_tms = 1;
+  logic tap_tdi = 0;
+  wire  tap_tdo;
+
+  logic        start_axi = 0;
+  logic        abort_axi = 0;
+  logic [15:0] inject = '0;
+
+  wire          request_toggle;
+  wire          request_start;
+  wire          request_abort;
+  logic         core_request_toggle = 0;
+  logic         core_request_start = 0;
+  logic         core_request_abort = 0;
+  wire          report_taken;
+  wire          report_toggle;
+  wire          report_done;
+  wire          report_pass;
+  wire [12:0]   report_fail;
+  wire [103:0]  report_first_addr;
+  wire          running;
+  wire          done;
+  wire          pass;
+  wire [7:0]    runs;
+  wire [12:0]   fail;
+  wire [103:0]  first_addr;
+
+  wire          bist_ce256;
+  wire          bist_ce64;
+  wire          bist_we;
+  wire [7:0]    bist_addr;
+  wire [255:0]  bist_wdata;
+  logic [255:0] read_word;
+  logic [255:0] read_word64;
+  wire          hold_request;
+  wire          tracker_disable;
+  wire          bist_active;
+
+  // the request wires reach the core after delays that a test sets, each within one clk period
+  real toggle_delay_ns = 0.0;
+  real bits_delay_ns = 0.0;
+
+  always @(request_toggle) begin
+    core_request_toggle <= #(toggle_delay_ns) request_toggle;
+  end
+
+  always @(request_start or request_abort) begin
+    core_request_start <= #(bits_delay_ns) request_start;
+    core_request_abort <= #(bits_delay_ns) request_abort;
+  end
+
+  nhr_tap u_tap (
     .tck(tck),
     .trst_n(trst_n),
     .tap_tms(tap_tms),
     .tap_tdi(tap_tdi),
     .tap_tdo(tap_tdo),
-    .start_toggle(start_toggle),
-    .abort_toggle(abort_toggle),
+    .request_toggle(request_toggle),
+    .request_start(request_start),
+    .request_abort(request_abort),
+    .running(running),
+    .report_toggle(report_toggle),
+    .report_done(report_done),
+    .report_pass(report_pass),
+    .report_fail(report_fail),
+    .report_first_addr(report_first_addr),
+    .report_taken(report_taken)
+  );
+
+  nhr_mbist u_mbist (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start_axi(start_axi),
+    .abort_axi(abort_axi),
+    .axi_rst_n(1'b1),
+    .tap_request_toggle(core_request_toggle),
+    .tap_request_start(core_request_start),
+    .tap_request_abort(core_request_abort),
+    .tap_report_taken(report_taken),
+    .trst_n(trst_n),
+    .tracker_idle(1'b1),
+    .inject(inject),
+    .test_enable(1'b0),
+    .hold_request(hold_request),
+    .tracker_disable(tracker_disable),
+    .bist_active(bist_active),
+    .bist_ce256(bist_ce256),
+    .bist_ce64(bist_ce64),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata),
+    .rdata128({6{read_word[127:0]}}),
+    .rdata32(read_word[31:0]),
+    .rdata256({6{read_word64}}),
     .running(running),
     .done(done),
     .pass(pass),
+    .runs(runs),
     .fail(fail),
-    .first_addr(first_addr)
+    .first_addr(first_addr),
+    .report_toggle(report_toggle),
+    .report_done(report_done),
+    .report_pass(report_pass),
+    .report_fail(report_fail),
+    .report_first_addr(report_first_addr)
   );
+
+  // every macro sees the same commands, so one array stands for the 256-row macros and one for the 64-row ones
+  logic [255:0] rows256 [0:255];
+  logic [255:0] rows64 [0:63];
+
+  always @(posedge clk) begin
+    if (bist_ce256) begin
+      if (bist_we) begin
+        rows256[bist_addr] <= bist_wdata;
+      end
+      read_word <= rows256[bist_addr];
+    end
+    if (bist_ce64) begin
+      if (bist_we) begin
+        rows64[bist_addr[5:0]] <= bist_wdata;
+      end
+      read_word64 <= rows64[bist_addr[5:0]];
+    end
+  end
 
   initial begin
     forever begin
+      #(CLK_PERIOD_NS / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // tck stops low while tck_run is clear
+  initial begin
+    #(TCK_PERIOD_NS / 4.0);
+    forever begin
       #(TCK_PERIOD_NS / 2.0);
-      tck = ~tck;
+      tck = tck_run ? ~tck : 1'b0;
     end
   end
 
@@ -58,37 +174,40 @@ module nhr_tap_tb;
     end
   endfunction
 
-  // results of a run as the core registers hold them
+  // results of the last run that the core completed, as it registers them
   typedef struct packed {
     bit           pass;
     bit [12:0]    fail;
     bit [103:0]   rows;
   } results_t;
 
-  localparam results_t CLEARED = '0;
-
   results_t completed;
   bit completed_valid = 0;
+  realtime last_change = 0;
+  int runs_started = 0;
+  logic done_previous = 0;
 
-  function results_t passing_run();
-    results_t r;
-    r = CLEARED;
-    r.pass = 1'b1;
-    return r;
-  endfunction
+  always @(posedge clk) begin
+    done_previous <= done;
+    if (done && !done_previous) begin
+      completed <= {pass, fail, first_addr};
+      completed_valid <= 1;
+    end
+    if (done != done_previous) begin
+      last_change <= $realtime;
+    end
+  end
+
+  always @(posedge running) begin
+    runs_started++;
+  end
 
   function results_t failing_run(int macro, bit [7:0] row);
     results_t r;
-    r = CLEARED;
+    r = '0;
     r.fail = 13'd1 << macro;
     r.rows = 104'(row) << (8 * macro);
     return r;
-  endfunction
-
-  function void drive_results(results_t r);
-    pass = r.pass;
-    fail = r.fail;
-    first_addr = r.rows;
   endfunction
 
   // TAP steps: tms and tdi change on the falling edge, tdo is taken at the rising edge
@@ -122,12 +241,13 @@ module nhr_tap_tb;
     end
   endtask
 
-  // From Run-Test/Idle the capture edge is step IDLE_STEPS + 3, and the TAP ends in Run-Test/Idle.
-  task automatic capture_status(output bit [STATUS_BITS-1:0] status);
+  // From Run-Test/Idle the capture edge is step `idle + 3`, and the TAP ends in Run-Test/Idle.
+  task automatic capture_status(int idle, output bit [STATUS_BITS-1:0] status, output realtime captured_at);
     bit tdo;
-    tap_steps(IDLE_STEPS, 1'b0);
+    tap_steps(idle, 1'b0);
     tap_steps(1, 1'b1);
     tap_steps(2, 1'b0);
+    captured_at = $realtime - TCK_PERIOD_NS;
     for (int i = 0; i < STATUS_BITS; i++) begin
       tap_step(i == STATUS_BITS - 1, 1'b0, tdo);
       status[i] = tdo;
@@ -136,11 +256,24 @@ module nhr_tap_tb;
     tap_steps(1, 1'b0);
   endtask
 
-  // judge one capture against the last run that the core completed
-  function void check_capture(string what, bit [STATUS_BITS-1:0] status);
+  // Update-DR of BIST_CTRL with `command`; the request toggles on the edge that leaves Update-DR
+  task automatic tap_command(bit [1:0] command);
+    bit tdo;
+    tap_steps(1, 1'b1);
+    tap_steps(2, 1'b0);
+    tap_step(1'b0, command[0], tdo);
+    tap_step(1'b1, command[1], tdo);
+    tap_steps(1, 1'b1);
+    tap_steps(1, 1'b0);
+  endtask
+
+  // A capture that shows done shows the last completed run, and one taken SETTLED_EDGES after the last
+  // change of done shows the core's state.
+  function void check_capture(string what, bit [STATUS_BITS-1:0] status, realtime captured_at);
     results_t shown;
     bit [12:0] flags;
     bit [103:0] rows;
+    bit settled;
     captures++;
     for (int k = 0; k < 13; k++) begin
       flags[k] = status[3 + 9 * k];
@@ -149,16 +282,18 @@ module nhr_tap_tb;
       end
     end
     shown = {status[2], flags, rows};
+    settled = captured_at - last_change > SETTLED_EDGES * TCK_PERIOD_NS;
+    if (settled && status[1] != done) begin
+      fail_check($sformatf("%s: done %0d in a capture %0.1f ns after the last change, the core has %0d", what, status[1],
+                           captured_at - last_change, done));
+    end
     if (!status[1]) begin
-      if (shown.fail != '0 || shown.rows != '0) begin
-        fail_check($sformatf("%s: done clear but fail %h rows %h", what, shown.fail, shown.rows));
+      if (shown.fail != '0 || shown.rows != '0 || shown.pass) begin
+        fail_check($sformatf("%s: done clear but pass %0d fail %h rows %h", what, shown.pass, shown.fail, shown.rows));
       end
       return;
     end
     captures_done++;
-    if (shown.pass != (shown.fail == '0)) begin
-      fail_check($sformatf("%s: done with pass %0d and fail flags %h", what, shown.pass, shown.fail));
-    end
     if (!completed_valid) begin
       fail_check($sformatf("%s: done before any run completed", what));
     end else if (shown != completed) begin
@@ -167,152 +302,222 @@ module nhr_tap_tb;
     end
   endfunction
 
-  // clk-domain states, each held long enough for the synchronizer and the copy to settle
-  task automatic settle();
-    tap_steps(6, 1'b0);
+  task automatic axi_pulse(bit start, bit abort);
+    @(negedge clk);
+    start_axi = start;
+    abort_axi = abort;
+    @(negedge clk);
+    start_axi = 0;
+    abort_axi = 0;
   endtask
 
-  task automatic core_reset_state();
-    running = 0;
-    done = 0;
-    drive_results(CLEARED);
-    settle();
-  endtask
-
-  task automatic run_in_progress(results_t partial);
-    core_reset_state();
-    running = 1;
-    drive_results(partial);
-    settle();
-  endtask
-
-  task automatic run_finished(results_t r);
-    run_in_progress(CLEARED);
-    running = 0;
-    done = 1;
-    drive_results(r);
-    completed = r;
-    completed_valid = 1;
-    settle();
-  endtask
-
-  typedef enum int {
-    PASSING_END,
-    FAILING_END,
-    START_AFTER_FAIL,
-    START_AFTER_PASS,
-    RESET_AFTER_FAIL,
-    RESET_AFTER_PASS
-  } scenario_t;
-
-  // Changes around the rising edge `arrival` steps into the trial. At the end of a run done lands SKEW_NS
-  // before that edge and the results land with it or, with after_edge, SKEW_NS after the edge. A start
-  // or core reset changes everything at once, before the edge or after it.
-  task automatic arrive(scenario_t scenario, int arrival, bit after_edge);
-    results_t final_results;
-    repeat (arrival - 1) @(posedge tck);
-    #(TCK_PERIOD_NS - SKEW_NS);
-    case (scenario)
-      PASSING_END, FAILING_END: begin
-        final_results = (scenario == PASSING_END) ? passing_run() : failing_run(3, 8'd17) | failing_run(12, 8'd255);
-        running = 0;
-        done = 1;
-        if (after_edge) begin
-          #(2 * SKEW_NS);
-        end
-        drive_results(final_results);
-        completed = final_results;
-        completed_valid = 1;
+  task automatic wait_running(string what);
+    repeat (100) begin
+      @(negedge clk);
+      if (running) begin
+        return;
       end
-      START_AFTER_FAIL, START_AFTER_PASS: begin
-        if (after_edge) begin
-          #(2 * SKEW_NS);
-        end
-        running = 1;
-        done = 0;
-        drive_results(CLEARED);
-      end
-      default: begin
-        if (after_edge) begin
-          #(2 * SKEW_NS);
-        end
-        running = 0;
-        done = 0;
-        drive_results(CLEARED);
-      end
-    endcase
-  endtask
-
-  function string scenario_text(scenario_t scenario);
-    case (scenario)
-      PASSING_END: return "end of a passing run";
-      FAILING_END: return "end of a failing run";
-      START_AFTER_FAIL: return "start after a failing run";
-      START_AFTER_PASS: return "start after a passing run";
-      RESET_AFTER_FAIL: return "core reset after a failing run";
-      default: return "core reset after a passing run";
-    endcase
-  endfunction
-
-  task automatic trial(scenario_t scenario, int position, bit after_edge);
-    bit [STATUS_BITS-1:0] status;
-    int arrival;
-    string what;
-    what = $sformatf("%s, capture at edge %0d from the arrival", scenario_text(scenario), position);
-    if (after_edge && scenario <= FAILING_END) begin
-      what = {what, ", results after the edge"};
-    end else if (after_edge) begin
-      what = {what, ", after the edge"};
     end
-    case (scenario)
-      PASSING_END: run_in_progress(CLEARED);
-      FAILING_END: run_in_progress(failing_run(3, 8'd17));
-      START_AFTER_FAIL, RESET_AFTER_FAIL: run_finished(failing_run(7, 8'd42));
-      default: run_finished(passing_run());
-    endcase
-    arrival = IDLE_STEPS + 3 - position;
+    fail_check($sformatf("%s: the run did not start", what));
+  endtask
+
+  task automatic wait_done(string what);
+    realtime began;
+    began = $realtime;
+    @(negedge clk);
+    while (!(done && !running)) begin
+      @(negedge clk);
+      if ($realtime - began > 20000.0) begin
+        fail_check($sformatf("%s: no done after 20 us", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic core_reset(real offset_ns);
+    @(negedge clk);
+    #(offset_ns);
+    rst_n = 0;
+    repeat (8) @(posedge clk);
+    #(0.2);
+    rst_n = 1;
+  endtask
+
+  // A run over AXI4-Lite that starts `delay_ns` after a tck edge and ends between `position` and
+  // `position` + 1 tck periods before a capture edge. The start-to-done time of the first run sets the schedule.
+  realtime run_length = 0;
+
+  task automatic timed_run(string what, bit [15:0] inject_fields, int position, real delay_ns);
+    bit [STATUS_BITS-1:0] status;
+    realtime captured_at;
+    int idle;
+    inject = inject_fields;
+    @(posedge tck);
+    idle = int'($floor((run_length + delay_ns) / TCK_PERIOD_NS)) + position - 2;
     fork
-      arrive(scenario, arrival, after_edge);
-      capture_status(status);
+      begin
+        #(delay_ns);
+        @(negedge clk);
+        start_axi = 1;
+        @(negedge clk);
+        start_axi = 0;
+      end
+      capture_status(idle, status, captured_at);
     join
-    check_capture(what, status);
+    wait_done(what);
+    check_capture($sformatf("%s, capture %0d edges after the end, start %0.1f ns after an edge", what, position, delay_ns),
+                  status, captured_at);
+  endtask
+
+  // a start or core reset `position` tck edges before a capture edge, after a completed run
+  task automatic timed_clear(string what, bit reset, int position, real offset_ns);
+    bit [STATUS_BITS-1:0] status;
+    realtime captured_at;
+    realtime event_at;
+    @(posedge tck);
+    event_at = $realtime + (IDLE_STEPS + 3 - position) * TCK_PERIOD_NS + offset_ns;
+    fork
+      begin
+        #(event_at - $realtime - CLK_PERIOD_NS);
+        if (reset) begin
+          core_reset(0.0);
+        end else begin
+          axi_pulse(1, 0);
+        end
+      end
+      capture_status(IDLE_STEPS, status, captured_at);
+    join
+    check_capture($sformatf("%s, capture %0d edges after it, offset %0.2f ns", what, position, offset_ns), status,
+                  captured_at);
+    if (!reset) begin
+      wait_done(what);
+    end
+  endtask
+
+  // Update-DR of BIST_CTRL with start and abort, the toggle and the bits reaching the core on different clk edges
+  task automatic start_and_abort(string what, real toggle_ns, real bits_ns);
+    int runs_before;
+    bit [STATUS_BITS-1:0] status;
+    realtime captured_at;
+    results_t kept;
+    kept = completed;
+    runs_before = runs_started;
+    toggle_delay_ns = toggle_ns;
+    bits_delay_ns = bits_ns;
+    tap_command(2'b11);
+    repeat (40) @(posedge clk);
+    if (runs_started != runs_before || running) begin
+      fail_check($sformatf("%s: a run started", what));
+    end
+    if (!done || {pass, fail, first_addr} != kept) begin
+      fail_check($sformatf("%s: done %0d and the results changed", what, done));
+    end
+    if (tracker_disable || hold_request) begin
+      fail_check($sformatf("%s: the tracker is held or disabled", what));
+    end
+    wait_done(what);
+    toggle_delay_ns = 0.0;
+    bits_delay_ns = 0.0;
+    load_instruction(BIST_STATUS);
+    capture_status(2, status, captured_at);
+    check_capture(what, status, captured_at);
+    load_instruction(BIST_CTRL);
   endtask
 
   initial begin
     bit [STATUS_BITS-1:0] status;
-    #(TCK_PERIOD_NS / 4.0);
-    trst_n = 0;
+    realtime captured_at;
+    realtime began;
+
     #(TCK_PERIOD_NS);
     trst_n = 1;
+    repeat (10) @(posedge clk);
+    rst_n = 1;
     tap_steps(1, 1'b0);
     load_instruction(BIST_STATUS);
 
-    // end of a passing run, done before the edge and pass after it
-    for (int position = FIRST_POSITION; position <= LAST_POSITION; position++) begin
-      trial(PASSING_END, position, 1'b1);
-      trial(PASSING_END, position, 1'b0);
+    // first run, timed from the start pulse to done
+    @(negedge clk);
+    start_axi = 1;
+    began = $realtime;
+    @(negedge clk);
+    start_axi = 0;
+    @(posedge done);
+    run_length = $realtime - began;
+    wait_done("first run");
+    $display("tap: a run takes %0.1f ns from the start pulse to done", run_length);
+    capture_status(SETTLED_EDGES, status, captured_at);
+    check_capture("first run", status, captured_at);
+    if (status[2:0] != 3'b110) begin
+      fail_check($sformatf("first run: status %b, expected a pass", status[2:0]));
     end
 
-    // end of a failing run, done before the edge and the last failing macro after it
+    // ends of passing and failing runs around the capture edge, at several tck phases
     for (int position = FIRST_POSITION; position <= LAST_POSITION; position++) begin
-      trial(FAILING_END, position, 1'b1);
-    end
-
-    // a start or core reset clears done and the results in one edge, just before or just after a tck edge
-    for (int scenario = START_AFTER_FAIL; scenario <= RESET_AFTER_PASS; scenario++) begin
-      for (int position = FIRST_POSITION; position <= LAST_POSITION; position++) begin
-        trial(scenario_t'(scenario), position, 1'b0);
-        trial(scenario_t'(scenario), position, 1'b1);
+      for (int step = 0; step < 4; step++) begin
+        timed_run("end of a passing run", 16'h0, position, 10.0 * step + 0.3);
+        timed_run("end of a failing run", 16'h4 | 16'(3 << 4) | 16'(17 << 8), position, 10.0 * step + 5.3);
       end
+      timed_run("end of a failing run", 16'h4 | 16'(12 << 4) | 16'(255 << 8), position, 0.6 * (position + 1));
     end
 
-    // a settled run reads back whole
-    run_finished(failing_run(0, 8'd200) | failing_run(9, 8'd63));
-    capture_status(status);
-    check_capture("settled failing run", status);
-    if (status[1:0] != 2'b10 || status[3 + 9 * 0 +: 9] != {8'd200, 1'b1} || status[3 + 9 * 9 +: 9] != {8'd63, 1'b1}) begin
-      fail_check($sformatf("settled failing run: status %h", status));
+    // a start or core reset after a completed run, around the capture edge
+    for (int position = FIRST_POSITION; position <= LAST_POSITION; position++) begin
+      inject = 16'h4 | 16'(7 << 4) | 16'(42 << 8);
+      timed_clear("start after a failing run", 0, position, 0.0);
+      timed_clear("core reset after a failing run", 1, position, 0.3);
+      inject = '0;
+      axi_pulse(1, 0);
+      wait_done("passing run");
+      timed_clear("core reset after a passing run", 1, position, 0.0);
     end
+
+    // runs that start and end while tck is stopped in Run-Test/Idle
+    inject = 16'h4 | 16'(2 << 4) | 16'(17 << 8);
+    axi_pulse(1, 0);
+    wait_done("before tck stops");
+    capture_status(SETTLED_EDGES, status, captured_at);
+    check_capture("before tck stops", status, captured_at);
+    tck_run = 0;
+    inject = 16'h4 | 16'(9 << 4) | 16'(5 << 8);
+    axi_pulse(1, 0);
+    wait_done("run with tck stopped");
+    tck_run = 1;
+    capture_status(SETTLED_EDGES, status, captured_at);
+    check_capture("run with tck stopped", status, captured_at);
+    if (status[3 + 9 * 9 +: 9] != {8'd5, 1'b1} || status[3 + 9 * 2 +: 9] != 9'd0) begin
+      fail_check($sformatf("run with tck stopped: macro 9 %h, macro 2 %h", status[3 + 9 * 9 +: 9], status[3 + 9 * 2 +: 9]));
+    end
+
+    // the same, started from the TAP just before tck stops, and with two runs while it is stopped
+    load_instruction(BIST_CTRL);
+    inject = 16'h4 | 16'(0 << 4) | 16'(200 << 8);
+    tap_command(2'b01);
+    tck_run = 0;
+    wait_running("TAP run with tck stopped");
+    wait_done("TAP run with tck stopped");
+    inject = '0;
+    axi_pulse(1, 0);
+    wait_done("second run with tck stopped");
+    tck_run = 1;
+    load_instruction(BIST_STATUS);
+    capture_status(0, status, captured_at);
+    check_capture("two runs with tck stopped", status, captured_at);
+    if (status[2:0] != 3'b110) begin
+      fail_check($sformatf("two runs with tck stopped: status %b, expected a pass", status[2:0]));
+    end
+
+    // start and abort in one Update-DR, arriving on different clk edges in both orders
+    load_instruction(BIST_CTRL);
+    for (int phase = 0; phase < 8; phase++) begin
+      start_and_abort($sformatf("start and abort, toggle first, phase %0d", phase), 0.0, 1.1);
+      start_and_abort($sformatf("start and abort, bits first, phase %0d", phase), 1.1, 0.0);
+      repeat (phase + 1) @(posedge clk);
+      #(0.15 * phase);
+    end
+    tap_command(2'b01);
+    wait_running("TAP start after the start and abort tests");
+    wait_done("TAP start after the start and abort tests");
 
     $display("tap: %0d captures, %0d of them with done", captures, captures_done);
     if (captures_done == 0 || captures_done == captures) begin
@@ -328,7 +533,7 @@ module nhr_tap_tb;
   end
 
   initial begin
-    #(2000000.0);
+    #(20000000.0);
     $display("ERROR watchdog");
     $display("TAP FAIL");
     $finish;

@@ -2076,7 +2076,7 @@ module nhr_tb;
     bit [31:0] inject;
     bit [127:0] tap_status;
     int held_events;
-    watchdog_cycles = 140000;
+    watchdog_cycles = 200000;
     small_table(32, 16);
     startup();
     reg_expect(REG_STATUS, 32'h0, "STATUS enabled bit after reset", 32'h1);
@@ -2254,6 +2254,69 @@ module nhr_tb;
     for (int phase = 0; phase < END_PHASES; phase++) begin
       bist_end_phase(phase);
     end
+
+    tap_status_after_stopped_tck();
+  endtask
+
+  function automatic bit [31:0] inject_word(int macro, int row);
+    return 32'h4 | (32'(macro) << 4) | (32'(row) << 8);
+  endfunction
+
+  // a run over AXI4-Lite with a fault injected, read over AXI4-Lite only
+  task automatic axi_bist_fault(string what, int macro, int row);
+    longint done_cycle;
+    bit [31:0] status;
+    reg_write(REG_BIST_CTRL, 32'h1 | inject_word(macro, row));
+    wait_bist(what, done_cycle, status);
+    bist_runs_expected++;
+    check_bist_fault(what, macro, row, 0);
+  endtask
+
+  // Runs that start and end while tck is stopped in Run-Test/Idle. Once tck runs again, every
+  // capture of BIST_STATUS shows the newest run, never the one read before tck stopped.
+  task automatic tap_status_after_stopped_tck();
+    longint done_cycle;
+    bit [31:0] status;
+    $display("bist: TAP reads after runs with tck stopped, at cycle %0d", cycle);
+    wait_cycles(20);
+
+    // a failing run read through the TAP, then another fault over AXI4-Lite with tck stopped
+    axi_bist_fault("stopped tck, first run", 2, 17);
+    check_bist_fault("stopped tck, first run", 2, 17, 1);
+    tck_run = 0;
+    wait_cycles(200);
+    axi_bist_fault("stopped tck, AXI run", 9, 5);
+    wait_cycles(100);
+    tck_run = 1;
+    check_bist_fault("stopped tck, AXI run read through the TAP", 9, 5, 1);
+    check_bist_fault("stopped tck, AXI run, second capture", 9, 5, 1);
+
+    // a passing run, then a failing run started from the TAP just before tck stops
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist("stopped tck, passing run", done_cycle, status);
+    bist_runs_expected++;
+    check_bist_pass("stopped tck, passing run", 1);
+    reg_write(REG_BIST_CTRL, inject_word(0, 200));
+    tap_bist_command(2'b01);
+    tck_run = 0;
+    wait_bist("stopped tck, TAP run", done_cycle, status);
+    bist_runs_expected++;
+    check_bist_fault("stopped tck, TAP run over AXI4-Lite", 0, 200, 0);
+    wait_cycles(100);
+    tck_run = 1;
+    check_bist_fault("stopped tck, TAP run read through the TAP", 0, 200, 1);
+
+    // two runs while tck is stopped, the second passing
+    tck_run = 0;
+    wait_cycles(100);
+    axi_bist_fault("stopped tck, two runs, first", 6, 99);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist("stopped tck, two runs, second", done_cycle, status);
+    bist_runs_expected++;
+    wait_cycles(100);
+    tck_run = 1;
+    check_bist_pass("stopped tck, two runs, read through the TAP", 1);
+    reg_write(REG_BIST_CTRL, 32'h0);
   endtask
 
   //------------------------------------------------------------------
