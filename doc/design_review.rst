@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test in the run that it names, on the RTL unless a netlist is named. IM-1 to IM-22 were found in the implementation and are entered the same way.
+The plan was reviewed before any design work, against the requirements alone and by reading only. Concrete cases were worked through it and its budgets recomputed, and each finding below comes with the case that fails. Findings DR-1 to DR-14 come from the first review, which took ordinary operation and budgets (DR-1 to DR-9) apart from limits, errors and mode changes (DR-10 to DR-14). CR-1 to CR-6 come from a second review of the plan, made by reading only. The plan carries every fix, and the chapter Interface gives those that can be seen at the ports and registers. The state column gives the result of the covering test in the run that it names, on the RTL unless a netlist is named. IM-1 to IM-24 were found in the implementation and are entered the same way.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,7 @@ The plan was reviewed before any design work, against the requirements alone and
    * - IM-21
      - The TAP took ``pass`` through its own synchronizer bit, so a capture at the end of a passing run could read ``done`` set with ``pass`` clear. At a start or a core reset the results cleared before the synchronized ``done`` fell.
      - serious
-     - The TAP keeps a copy of ``pass``, the fail flags and the rows that follows them while the synchronized ``done`` is clear and holds while it is set, and captures the copy only behind that ``done``.
+     - The TAP captured a copy of the results held behind its synchronized ``done``. That copy gave way to the report word of IM-23.
      - ``make tap-sim``, with ``done`` and the results arriving on different ``tck`` edges at the end of a run, at a start and at a core reset.
      - 67 captures checked, ``TAP PASS`` (run ``2026-12-26-rtl-repairs``)
    * - IM-22
@@ -265,3 +265,15 @@ The plan was reviewed before any design work, against the requirements alone and
      - None yet. Trials showed that events waiting for four free updater entries gain about 0.04 cycles an object, and that skipping the walk of a recursive update that leaves its route word unchanged reaches about 1.85 but changes the Interface rule that every update walks its route. The goal stands in ``signoff/pending``.
      - Bench run ``recursive``, ``FIGURE recursive_cycles_per_object``, held to 2.0 by the goals check.
      - open, 2.066 (run ``2026-12-26-rtl-repairs``)
+   * - IM-23
+     - The TAP's copy of the results followed the core only while its synchronized ``done`` was clear. A run that started and ended while ``tck`` was stopped never cleared it, so every later capture showed the run before, and a failing run after a passing one read as a pass.
+     - serious
+     - ``done`` and the results cross as one report word, written two cycles after each change of ``done``. The core flips a toggle with each word and writes the next one only after the TAP has loaded the word and returned the toggle, so a change made while ``tck`` is stopped reaches the TAP when it runs again. A core reset and a TAP reset send the word again.
+     - Bench run ``bist``, which reads the TAP after runs started over AXI4-Lite and from the TAP with ``tck`` stopped, two runs among them. ``make tap-sim``, with run ends, starts and core resets around the capture edge and runs with ``tck`` stopped.
+     - open until run ``2026-12-27-tap-crossings`` is signed off
+   * - IM-24
+     - An Update-DR of ``BIST_CTRL`` with start and abort set flipped two request toggles, which crossed on separate flip-flops. Arriving on different ``clk`` edges, the abort came first and a run started in the next cycle, or the start came first and the abort ended it, with the results lost and the tracker disabled.
+     - serious
+     - A request is one toggle, and the start and abort bits stay in TAP registers until the next Update-DR. The core reads both in the cycle in which it sees the toggle change.
+     - ``make tap-sim``, with the toggle and the bits reaching the core 1.1 ns apart in both orders, at eight phases.
+     - open until run ``2026-12-27-tap-crossings`` is signed off

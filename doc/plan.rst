@@ -381,7 +381,7 @@ Each domain has its own reset. ``rst_n`` and ``aresetn`` each pass through a res
 
 The raw assertion is taken at the first or second edge, depending on where it falls, and passes three stages, so the first register takes its reset value four or five edges after the port falls. A pulse of L cycles keeps the synchronized reset low for at least L - 1 cycles. Two cycles would be enough. The ``clk`` logic loads its reset values on one edge, and that edge also closes the only clock gate, whose enable is reset to 0. The ``aclk`` side needs the level across one ``aclk`` edge, which takes two cycles. The minimum lengths in Interface, Resets (8 ``clk`` cycles and 4 ``aclk`` cycles) leave the synchronized reset at least 7 cycles of its own clock.
 
-The TAP controller and instruction register are built from non-scan flip-flops that take ``trst_n`` directly as an asynchronous reset. The TAP then resets with ``tck`` stopped and follows TMS from the first ``tck`` edge after release. The TAP's start and abort requests that enter the ``clk`` domain, and the BIST ``running`` and ``done`` flags that enter the ``tck`` domain, are synchronized by ``nhr_sync``.
+The TAP controller and instruction register are built from non-scan flip-flops that take ``trst_n`` directly as an asynchronous reset. The TAP then resets with ``tck`` stopped and follows TMS from the first ``tck`` edge after release. A TAP request enters the ``clk`` domain as one toggle through ``nhr_sync``, with its start and abort bits held beside it until the next request. The BIST ``running`` flag enters the ``tck`` domain through ``nhr_sync``. ``done`` and the results cross as one report word that the core changes only after the TAP has returned the toggle of the word before, through a synchronizer in each direction (Memory BIST, Running from the TAP).
 
 .. list-table::
    :header-rows: 1

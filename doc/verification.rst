@@ -144,7 +144,12 @@ Runs
        ``aclk`` cycle from cycle 5,050, two cycles later in each run, so the four runs sample every
        ``aclk`` cycle around the end. A poll must see the run still going, and the run must end
        with the tracker disabled and macro 4 failing at row 255 in ``BIST_RESULT``, which shows
-       that done and pass wait for the last compare.
+       that done and pass wait for the last compare. Last, runs are read through the TAP after
+       ``tck`` has been stopped in Run-Test/Idle: a run with macro 9 failing at row 5, started
+       over AXI4-Lite after a run with macro 2 failing at row 17 was read, is read twice; a run
+       with macro 0 failing at row 200, started from the TAP just before ``tck`` stops, follows a
+       passing run; and two runs, the second passing, follow each other while ``tck`` is stopped.
+       Every capture must show the newest run.
      - ``mbist_cycles``, ``bist_start_ns``, ``bist_end_ns``
    * - ``+test=resets``
      - ``rst_n`` alone for 8 cycles in mid-traffic, with AXI4-Lite and TAP traffic beside it and an
@@ -260,17 +265,22 @@ drives ``nhr`` only at its ports. Each is part of ``make ci``.
        unless the last line of every run is ``BENCH PASS``. In this build ``errors`` leaves out its
        checks of object numbers beyond the range, because every 10-bit number names an object.
    * - ``make tap-sim``
-     - ``nhr_tap_tb`` (``tb/nhr_tap_tb.sv``) drives ``nhr_tap`` and ``nhr_sync`` alone, with ``tck``
-       at 40 ns. ``running``, ``done``, ``pass``, ``fail`` and ``first_addr`` change as a ``clk``
-       register would, 0.1 ns before or after a rising ``tck`` edge. The cases are the end of a
-       passing run (``done`` before the edge, ``pass`` with it or after it), the end of a failing run
-       (``done`` before the edge, the last failing macro after it), and a start and a core reset
-       after a failing and after a passing run, in which ``done`` and the results clear in one
-       edge. ``BIST_STATUS`` is captured in Capture-DR at every edge from one before the change to
-       four after it and shifted out, 67 captures in all. A capture that shows ``done`` must show
-       the last completed run's pass, fail flags and rows, with pass set exactly when no fail flag
-       is, and a capture without ``done`` must show fail flags and rows zero. The check fails
-       unless the bench prints ``TAP PASS`` and no ``ERROR``.
+     - ``nhr_tap_tb`` (``tb/nhr_tap_tb.sv``) drives ``nhr_tap`` and ``nhr_mbist`` together, with
+       ``clk`` at 1.176 ns, ``tck`` at 40 ns and one array standing for the 256-row macros and one
+       for the 64-row macros. Runs over AXI4-Lite, passing and failing by ``inject``, end from one
+       ``tck`` edge after a capture edge to eight before it, passing runs at four phases of ``tck`` and
+       failing runs at five. A start and
+       a core reset after a failing run, and a core reset after a passing run, come from one edge
+       after the capture edge to eight before it. Further runs start over AXI4-Lite and from the
+       TAP while ``tck`` is stopped, two of them one after the other. Each capture is shifted out
+       whole, 140 in all. A capture that shows ``done`` must show the last completed run's pass,
+       fail flags and rows, a capture without ``done`` must show zero in those bits, and a capture
+       more than eight ``tck`` periods after the last change of ``done`` must show the core's
+       ``done``. Then, at eight phases, an Update-DR of ``BIST_CTRL`` with start and abort set is
+       sent with the request bits reaching the core 1.1 ns after the toggle, and again 1.1 ns
+       before it. No run may start, ``done`` and the results must stay, and the tracker must be
+       neither held nor disabled. The check fails unless the bench prints ``TAP PASS`` and no
+       ``ERROR``.
 
 Figures
 -------
