@@ -279,7 +279,10 @@ drives ``nhr`` only at its ports. Each is part of ``make ci``.
        ``done``. Then, at eight phases, an Update-DR of ``BIST_CTRL`` with start and abort set is
        sent with the request bits reaching the core 1.1 ns after the toggle, and again 1.1 ns
        before it. No run may start, ``done`` and the results must stay, and the tracker must be
-       neither held nor disabled. The check fails unless the bench prints ``TAP PASS`` and no
+       neither held nor disabled. Throughout, the bench checks the report crossing inside: the
+       report results change only in a ``clk`` cycle that flips the report toggle, a TAP load
+       happens only while the core's toggle equals the one in the TAP's synchronizer, and the TAP's
+       copy changes only at a load. The check fails unless the bench prints ``TAP PASS`` and no
        ``ERROR``.
 
 Figures
@@ -447,8 +450,14 @@ is produced only through ``BIST_CTRL.inject``, which flips the comparison of one
 path of each comparator other than those of macros 4 and 12 is not exercised.
 
 Some mutants change no behaviour that the Interface chapter or the Core chapter defines, and no
-check is written for them. Of the general draw, three are in the updater and one in the BIST controller. The
-two that survive the draw over control logic are both in the BIST controller.
+check is written for them. Of the general draw, three are in the updater. One survivor of that draw
+and three of the draw over control logic break the BIST report crossing, which no port shows in a
+simulation without metastability. ``make tap-sim`` checks that crossing inside and fails on each of
+them (it was run with each one applied by hand): the report toggle flipped in every cycle (``the TAP
+loads a report word while a newer one is written``), the TAP's load condition inverted, drawn for
+``pass_copy`` and for ``first_addr_copy`` (``the TAP's copy changed without a new report toggle``),
+and the load condition of the report results inverted (``report results changed without a new report
+toggle``). The last survivor of the draw over control logic is in the BIST controller.
 
 - The free-slot hint (``done_hint``) held inactive. The hint lets an entry issue in the cycle in
   which the head slot is sure to leave a full ring. Without it the entry issues one cycle later,
@@ -465,14 +474,6 @@ two that survive the draw over control logic are both in the BIST controller.
   walker, then runs after it. That order is also the one seen when the walk arrives a cycle
   earlier, so only the timing of the relink moves (``relink_cycles_per_object`` was 26.958 with
   the mutant, against 25.974 without it in run ``2026-12-25-whole-signoff``).
-- The reset value of the first stage of the TAP abort toggle's synchronizer (``u_tap_sync``)
-  inverted. After a core reset the false toggle reaches the compare of the two delayed stages
-  while the settled TAP reset is still low, and that flag masks every TAP request in those
-  cycles, so no abort is seen.
-- ``abort_toggle_delayed``, the stage after that synchronizer, inverted. Its compare with
-  ``abort_toggle_seen`` still follows every toggle and differs falsely only in the first cycles
-  after a core reset, while ``trst_settled`` is low, so the abort request is masked in the same
-  way.
 - The core reset term held inactive in the clear of ``bist_ce256``. A reset that arrives during
   the March phase then leaves the enable high for one more cycle, but the state has already
   returned to idle, so ``bist_sel`` gives the macros to the core. ``rst_n`` is held for at least

@@ -202,6 +202,44 @@ module nhr_tap_tb;
     runs_started++;
   end
 
+  // RTL simulation shows no metastability, so the protocol that keeps the TAP's loads clean is checked
+  // inside: the results change only with a new report toggle, and when the TAP loads a word the core's
+  // toggle still equals the one in the TAP's synchronizer, so no newer word has been written.
+  bit [117:0] report_results_before;
+  bit report_toggle_before;
+  int report_loads = 0;
+
+  always @(negedge clk) begin
+    if (!$isunknown({report_pass, report_fail, report_first_addr, report_toggle})) begin
+      if ({report_pass, report_fail, report_first_addr} != report_results_before && report_toggle == report_toggle_before) begin
+        fail_check("report results changed without a new report toggle");
+      end
+    end
+    report_results_before = {report_pass, report_fail, report_first_addr};
+    report_toggle_before = report_toggle;
+  end
+
+  bit load_due;
+  bit [118:0] copy_before;
+
+  always @(posedge tck) begin
+    load_due = u_tap.report_toggle_sync === !report_taken;
+    copy_before = {u_tap.done_copy, u_tap.pass_copy, u_tap.fail_copy, u_tap.first_addr_copy};
+    if (load_due) begin
+      report_loads++;
+      if (report_toggle !== u_tap.report_toggle_sync) begin
+        fail_check("the TAP loads a report word while a newer one is written");
+      end
+    end
+  end
+
+  always @(negedge tck) begin
+    if (!load_due && !$isunknown(copy_before) &&
+        {u_tap.done_copy, u_tap.pass_copy, u_tap.fail_copy, u_tap.first_addr_copy} !== copy_before) begin
+      fail_check("the TAP's copy changed without a new report toggle");
+    end
+  end
+
   function results_t failing_run(int macro, bit [7:0] row);
     results_t r;
     r = '0;
@@ -519,7 +557,7 @@ module nhr_tap_tb;
     wait_running("TAP start after the start and abort tests");
     wait_done("TAP start after the start and abort tests");
 
-    $display("tap: %0d captures, %0d of them with done", captures, captures_done);
+    $display("tap: %0d captures, %0d of them with done, %0d report words loaded", captures, captures_done, report_loads);
     if (captures_done == 0 || captures_done == captures) begin
       fail_check("the captures did not see both done and not done");
     end
