@@ -121,7 +121,7 @@ scheme = "qualified"
 from = ["bist_report_done_reg", "bist_report_pass_reg", "bist_report_fail[*]_reg", "bist_report_first_addr[*]_reg"]
 to = ["u_tap.done_copy*", "u_tap.pass_copy*", "u_tap.fail_copy*", "u_tap.first_addr_copy*"]
 gated_by = ["u_tap.u_report_sync.capture*"]
-reason = "the report word changes only with the report toggle and only after the TAP has returned the toggle before it, so it is settled while the synchronized toggle makes the TAP load it"
+reason = "the report word changes only with the report toggle and only after the TAP has returned the toggle before it, so it is settled while the synchronized toggle makes the TAP load it; a core reset clears the done bit at once and sends the word again, and a load that meets that edge takes either value of done with the same results"
 
 # tester ports, at 100 MHz in every mode
 [[timing.port]]
