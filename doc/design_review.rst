@@ -270,10 +270,10 @@ The plan was reviewed before any design work, against the requirements alone and
      - serious
      - ``done`` and the results cross as one report word, written two cycles after each change of ``done``. The core flips a toggle with each word and writes the next one only after the TAP has loaded the word and returned the toggle, so a change made while ``tck`` is stopped reaches the TAP when it runs again. A core reset and a TAP reset send the word again.
      - Bench run ``bist``, which reads the TAP after runs started over AXI4-Lite and from the TAP with ``tck`` stopped, two runs among them. ``make tap-sim``, with run ends, starts and core resets around the capture edge and runs with ``tck`` stopped.
-     - open until run ``2026-12-27-tap-crossings`` is signed off
+     - passes on the RTL (commit ``7b0f58e``); the layout of run ``2026-12-27-tap-crossings`` is not finished
    * - IM-24
      - An Update-DR of ``BIST_CTRL`` with start and abort set flipped two request toggles, which crossed on separate flip-flops. Arriving on different ``clk`` edges, the abort came first and a run started in the next cycle, or the start came first and the abort ended it, with the results lost and the tracker disabled.
      - serious
      - A request is one toggle, and the start and abort bits stay in TAP registers until the next Update-DR. The core reads both in the cycle in which it sees the toggle change.
      - ``make tap-sim``, with the toggle and the bits reaching the core 1.1 ns apart in both orders, at eight phases.
-     - open until run ``2026-12-27-tap-crossings`` is signed off
+     - passes on the RTL (commit ``7b0f58e``); the layout of run ``2026-12-27-tap-crossings`` is not finished

@@ -469,9 +469,14 @@ port registers 34.0 ps from the mean against 58.8, clock pin slew 55.0 ps agains
 116 of 578 windows, and LVS passing. It parted from run ``2026-12-25-whole-signoff`` at the detailed placement after
 the clock tree, and the routed repair closed it.
 
-The current RTL, with the repairs of findings IM-19 to IM-21, was laid out from the RTL in run
+The RTL with the repairs of findings IM-19 to IM-21 was laid out from the RTL in run
 ``2026-12-26-rtl-repairs`` and taken through the cleanup stage in run ``2026-12-26-slew-clean``, whose sign-off ends in
 SIGNOFF OPEN with only the recursive full-table goal open. It left these margins: setup +9.5 ps at SS, hold 6.7 ps at
 FF, worst slew 282.5 ps against 320 and load 19.29 fF against 23.04, ``clk`` port registers 44.3 ps from the mean
 against 58.8, clock pin slew 52.3 ps against 60, IR drop 2.39% at 89.9 mW (2.99% at 1.25 times, the smallest margin),
 SLVT share 14.0% of 93,625 cells, no router violation, no judged DRC marker on 116 of 578 windows, and LVS passing.
+
+The current RTL adds the mends of findings IM-23 and IM-24 to the TAP crossings. Its run
+``2026-12-27-tap-crossings`` left setup at -40.0 ps after the global route's repair, where the earlier runs met it,
+and the routed repair ended at -20.6 ps on the updater's window read data registers, with no router violation. That
+layout has not been finished or signed off.

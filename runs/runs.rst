@@ -343,3 +343,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 after each round of the stage and at sign-off
      - 56.6% at sign-off
+   * - 2026-12-27-tap-crossings
+     - whole run of the RTL with the mended TAP crossings, through the routed repair; the session ended in stage eco_clean, so neither the finish nor a sign-off ran
+     - -20.6 after the routed repair (window read data, own timer)
+     - -0.23
+     - met
+     - 0
+     - 0 after each round of the routed repair
+     - 57% after the routed repair (its own report)

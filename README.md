@@ -8,15 +8,17 @@ The picture is drawn from the GDS of run `2026-12-26-slew-clean`: trie levels 1 
 
 ## Status
 
-The design at the current commit is **not signed off**: its sign-off ends in `SIGNOFF OPEN`, with every check passed in all four modes and one goal open. Its RTL repairs three faults of release 1.0: built with 1,024 objects, no walk, mark, recursive update or relink worked; an object or route window command could be queued ahead of events that were already accepted; and a TAP capture at the end of a passing BIST run could show `done` with `pass` clear. Run `2026-12-26-rtl-repairs` (run record of that name) built a new layout of this RTL from the RTL, and run `2026-12-26-slew-clean` took its routed repair through the stage `eco_clean`, which repairs slew on the extracted wires and routes the router violations away, to the finish and sign-off. The own scripts, the hand-off views and their check passed on that layout. `signoff/pending` lists the open item with its figure and cause:
+The design at the current commit is **not signed off**, and its layout is not finished. Its RTL mends two faults in the crossings between the TAP and the core: a BIST run that started and ended while `tck` was stopped left `BIST_STATUS` through the TAP showing the run before, so that a failing run after a passing one read as a pass, and an Update-DR of `BIST_CTRL` with start and abort set could start a run. On this RTL the bench, coverage, mutants, `make tap-sim` and `make ci` pass. Run `2026-12-27-tap-crossings` (run record of that name) built its layout through the routed repair, which left setup missed at -20.6 ps on the updater's window read data registers by the flow's timer. The run stopped in the stage after it, so the finish, the sign-off, the own scripts and the views have not run on this RTL.
+
+The last layout signed off is that of the RTL at commit `c2c8ff5`, before the mend, which repairs three faults of release 1.0: built with 1,024 objects, no walk, mark, recursive update or relink worked; an object or route window command could be queued ahead of events that were already accepted; and a TAP capture at the end of a passing BIST run could show `done` with `pass` clear. Run `2026-12-26-rtl-repairs` built that layout and run `2026-12-26-slew-clean` took it through the stage `eco_clean` to the finish and a sign-off that ended in `SIGNOFF OPEN`, with every check passed in all four modes and one goal open. The own scripts, the hand-off views and their check passed on it. The picture above and the table below are of that layout unless a row names the current RTL. `signoff/pending` lists the open goal with its figure and cause:
 
 - The goal on a full-table change whose recursive routes have dependents and events of their own (change C in Plan, Throughput budget) is missed at 2.066 cycles an object against 2.0 (2.005 at 1,024 objects). The spread and single-list changes meet 2.0.
 
-Release 1.0 is commit `eab1394`, signed off in release run `2026-12-25-release` (run record of that name), and carries the three faults above. Its layout was not changed by ECO, so no ECO script or patch for it is kept; the repairs are in the new layout of the current RTL.
+Release 1.0 is commit `eab1394`, signed off in release run `2026-12-25-release` (run record of that name), and carries the three faults above and the two of the TAP crossings. Neither it nor the layout of run `2026-12-26-slew-clean` was changed by ECO, so no ECO script or patch is kept; each repair goes into a new layout of the RTL.
 
 ## Targets and results
 
-Rows name the run that measured them. Run `2026-12-26-slew-clean` measured the current layout at sign-off, with the own scripts, the views and their check; run `2026-12-26-rtl-repairs` built that layout up to the routed repair.
+Rows name the run that measured them. Run `2026-12-26-slew-clean` measured the layout of the RTL at commit `c2c8ff5` at sign-off, with the own scripts, the views and their check; run `2026-12-26-rtl-repairs` built that layout up to the routed repair. The bench figures are the same on the current RTL (`signoff run --only bench` on commit `6568fbc`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,8 +42,8 @@ Rows name the run that measured them. Run `2026-12-26-slew-clean` measured the c
 | slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | worst slew 282.5 ps at SS, worst load 19.29 fF at FF against 23.04, every port buffered | `2026-12-26-slew-clean` (sign-off) |
 | IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST at 89.9 mW: 2.39% on VDD, so 2.99% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-26-slew-clean` (sign-off) |
 | coverage | 90% of lines and branches | 98.1% of lines, 96.1% of branches | `2026-12-26-slew-clean` |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 | `2026-12-26-slew-clean` |
-| sign-off | SIGNOFF PASS in all four modes | **not signed off**: SIGNOFF OPEN, every check passed in all four modes, the recursive goal open (listed in `signoff/pending`) | `2026-12-26-slew-clean` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 16 of 20 on the current RTL; each survivor in the BIST report logic makes `make tap-sim` fail (26 of 30 and 18 of 20 before the mend) | commit `6568fbc` (`signoff run --only lock,design,bench,mutants,coverage`), `2026-12-26-slew-clean` |
+| sign-off | SIGNOFF PASS in all four modes | **not signed off**: the current RTL's layout stopped after the routed repair with setup at -20.6 ps and has no sign-off; the layout before the mend ended in SIGNOFF OPEN, every check passed in all four modes, the recursive goal open (listed in `signoff/pending`) | `2026-12-27-tap-crossings`, `2026-12-26-slew-clean` |
 
 How closure went is summarized in [Floorplan, Closure](doc/floorplan.rst#closure): each class of check from the first full pass to sign-off, with the run that closed it, the fix at its cause and its margin.
 
@@ -49,7 +51,7 @@ The object count was set to 768, the lowest the architects accept, because the f
 
 ## RTL freeze
 
-The RTL is frozen at commit `c04a279` (run record `2026-12-25-rtl-freeze`, figures from run `2026-12-25-whole-run`). After synthesis it holds 78,909 standard cells of 9,194 um2, and after routing 101,378 cells of 11,640 um2 beside 18,115 um2 of macros. The core is 325.08 by 162.54 um and the die 333.72 by 166.86 um (55,685 um2), a 2:1 outline that the frozen RTL fills to 53.7% after detailed placement. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test. The repairs of findings IM-19 to IM-21 (Design review) are the RTL changes since release 1.0, each with the test that failed before it.
+The RTL is frozen at commit `c04a279` (run record `2026-12-25-rtl-freeze`, figures from run `2026-12-25-whole-run`). After synthesis it holds 78,909 standard cells of 9,194 um2, and after routing 101,378 cells of 11,640 um2 beside 18,115 um2 of macros. The core is 325.08 by 162.54 um and the die 333.72 by 166.86 um (55,685 um2), a 2:1 outline that the frozen RTL fills to 53.7% after detailed placement. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test. The repairs of findings IM-19 to IM-21, IM-23 and IM-24 (Design review) are the RTL changes since release 1.0, each with the test that failed before it.
 
 ## Building and testing
 
@@ -71,7 +73,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 
 ## Hand-off views
 
-`make views` builds the set that chip integration takes, and `make check-views` reads each file back. `make signoff` runs both at its end, after the sign-off, so a whole run from a clean checkout delivers them. `RUN=` names the run in the manifest. The set of the current layout was built and checked by run `2026-12-26-slew-clean`, and that of release 1.0 by release run `2026-12-25-release`; each run record gives its manifest with the size and SHA-256 of each file, and the view check's lines.
+`make views` builds the set that chip integration takes, and `make check-views` reads each file back. `make signoff` runs both at its end, after the sign-off, so a whole run from a clean checkout delivers them. `RUN=` names the run in the manifest. The set of the layout before the mend of the TAP crossings was built and checked by run `2026-12-26-slew-clean`, and that of release 1.0 by release run `2026-12-25-release`; each run record gives its manifest with the size and SHA-256 of each file, and the view check's lines.
 
 | file in `build/nhr/views/` | view |
 |---|---|
