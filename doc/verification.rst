@@ -276,7 +276,7 @@ drives ``nhr`` only at its ports. Each is part of ``make ci``.
        whole, 140 in all. A capture that shows ``done`` must show the last completed run's pass,
        fail flags and rows, a capture without ``done`` must show zero in those bits, and a capture
        more than eight ``tck`` periods after the last change of ``done`` must show the core's
-       ``done``. Then, at eight phases, an Update-DR of ``BIST_CTRL`` with start and abort set is
+       ``done``, as must a capture five periods or more after the end of a run. Then, at eight phases, an Update-DR of ``BIST_CTRL`` with start and abort set is
        sent with the request bits reaching the core 1.1 ns after the toggle, and again 1.1 ns
        before it. No run may start, ``done`` and the results must stay, and the tracker must be
        neither held nor disabled. Throughout, the bench checks the report crossing inside: the

@@ -405,6 +405,10 @@ module nhr_tap_tb;
     wait_done(what);
     check_capture($sformatf("%s, capture %0d edges after the end, start %0.1f ns after an edge", what, position, delay_ns),
                   status, captured_at);
+    // the copy follows within four tck periods and two clk cycles, so a capture five periods on shows the run
+    if (position >= 5 && !status[1]) begin
+      fail_check($sformatf("%s: done clear in a capture %0d tck periods after the end", what, position));
+    end
   endtask
 
   // a start or core reset `position` tck edges before a capture edge, after a completed run
