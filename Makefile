@@ -112,7 +112,7 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 route: $(BUILD)/route.odb
 
 # slew, load and hold repair on the routed database, with the changed nets routed again
-$(BUILD)/eco.key: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(FLOW_BLOCK_DIR)/tree_balance.tcl $(FLOW_BLOCK_DIR)/routed_balance.tcl \
+$(BUILD)/eco.key: $(BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(FLOW_BLOCK_DIR)/tree_balance.tcl $(FLOW_BLOCK_DIR)/routed_balance.tcl \
 		$(FLOW_LIB) $(SDC) FORCE
 	$(key)
 
@@ -122,7 +122,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key
 eco: $(BUILD)/eco.odb
 
 # slew on the routed repair's extraction, and the router violations that it left, routed again with new wires
-$(BUILD)/eco_clean.key: $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_clean.tcl flow/extract.tcl \
+$(BUILD)/eco_clean.key: $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_clean.tcl flow/eco_route.tcl flow/extract.tcl \
 		$(FLOW_BLOCK_DIR)/tree_balance.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(key)
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_SETUP)
 source flow/lib.tcl
+source flow/eco_route.tcl
 
 load_stage route
 set build $::env(BUILD_DIR)
@@ -86,50 +87,7 @@ proc route_changes {round} {
 
   set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc_$round.rpt \
     -drc_report_iter_step 5 -verbose 1]
-  route_eco_with_antenna_repair $route_args $reports/eco_antennas_$round.rpt
-}
-
-# The first round of run 2026-12-26-rtl-repairs stopped in the detailed route with DRT-1231, a scan input pin
-# of an untouched net without an access point beside the round's new cells. The wires of such a net are
-# destroyed and the route runs again.
-proc detailed_route_eco {route_args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: $inst_name not found after $message"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco: $inst_name/$pin_name has no routed net to destroy after $message"
-    }
-    puts "eco: $inst_name/$pin_name has no access point, wires of [$net getName] destroyed, route again"
-    odb::dbWire_destroy [$net getWire]
-  }
-  error "eco: the route still stops on a pin without access point after eight attempts"
-}
-
-proc route_eco_with_antenna_repair {route_args antenna_report} {
-  detailed_route_eco $route_args
-  for {set pass 0} {$pass < 3 && [check_antennas -report_file $antenna_report]} {incr pass} {
-    repair_antennas -iterations 1
-    detailed_route_eco $route_args
-  }
-  if {![design_is_routed]} {
-    error "nets are left unrouted"
-  }
+  route_eco_with_antenna_repair eco $route_args $reports/eco_antennas_$round.rpt
 }
 
 # Extraction rewrites every wire of the database in path order and drops the router's patches. Saved after an

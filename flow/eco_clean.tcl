@@ -200,7 +200,7 @@ proc clean_round {round slow extra_nets} {
   puts "eco_clean: round $round, wires of $destroyed nets destroyed"
 
   set drc_report $reports/eco_clean_drc_$round.rpt
-  route_with_antenna_repair [list -droute_end_iter $route_end_iteration -output_drc $drc_report \
+  route_eco_with_antenna_repair eco_clean [list -droute_end_iter $route_end_iteration -output_drc $drc_report \
     -drc_report_iter_step 5 -verbose 1] $reports/eco_clean_antennas_$round.rpt
   set left 0
   set report [open $drc_report]
