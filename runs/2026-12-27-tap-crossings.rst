@@ -117,6 +117,27 @@ output through the BUFx2 ``_128478_``, one of those loads, takes 131.4 ps, most 
 The first round of this run placed more useful skew buffers than that of run ``2026-12-26-rtl-repairs`` (534 against
 392), but unlike it routed clean in every round.
 
+Cleanup stage
+-------------
+
+The first attempt of stage ``eco_clean`` put 232 slew buffers in its first round and stopped in the detailed route::
+
+   eco_clean: round 1, 232 slew buffers
+   eco_clean: round 1, wires of 0 nets destroyed
+   [ERROR DRT-1231] Pin u_updater.slot_route_word\[288\]_reg/SE does not have access point
+   Error: eco_clean.tcl, 255 DRT-1231
+
+It is the error that stopped the routed repair of run ``2026-12-26-rtl-repairs``, on a scan enable pin of a net
+(``scan_enable_0_23``) that the round did not change. The routed repair's guard, which destroys the wires of the
+pin's net and routes again, moved into ``flow/eco_route.tcl`` in commit ``5928d2a``, and the cleanup stage now routes
+through it. The stage was started again in the run's clone at that commit, with the routed repair's database kept::
+
+   make finish THREADS=12 -o /var/cache/nhr-run2/nhr/eco.odb
+
+The move changes nothing that the routed repair does, so its database stands. The routed repair left no router
+violation, so no net of a violation was destroyed. That no changed net had wires to destroy either was not looked
+into; the incremental global route that precedes the step may remove them.
+
 Not done
 --------
 
