@@ -382,7 +382,9 @@ of the slew limit (272 ps) gets a BUFx6f at its driver; a net of more than eight
 halves across their longer side until each group has at most eight pins within 40 um of half perimeter, and each
 group gets a BUFx6f at its centre. Only the new buffers are legalized, the global router updates the guides, and the
 wires of the changed nets and of the nets in the routed repair's last violation report are destroyed and routed
-again, with antenna repair as in the routing stage. A copy is extracted by a process of its own, and further
+again, with antenna repair as in the routing stage. Like the routed repair, it destroys the wires of a net whose
+pin the router finds without an access point (DRT-1231) and routes again, at most eight times. A copy is extracted
+by a process of its own, and further
 rounds, three at most, take every net still over 0.9 of the limit (288 ps). Sign-off extracts with the same rules,
 and its SPEF of run ``2026-12-26-slew-clean`` equals the flow's but for the date; the margins cover slews that move
 by a few picoseconds when other nets are routed beside them. The stage fails on any router violation or slow net left, and the finish starts from it. In
