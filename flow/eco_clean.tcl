@@ -1,5 +1,6 @@
 source $::env(FLOW_SETUP)
 source flow/lib.tcl
+source flow/eco_route.tcl
 source $::env(FLOW_BLOCK_DIR)/tree_balance.tcl
 
 load_stage eco
