@@ -134,7 +134,10 @@ through it. The stage was started again in the run's clone at that commit, with 
 
    make finish THREADS=12 -o /var/cache/nhr-run2/nhr/eco.odb
 
-The move changes nothing that the routed repair does, so its database stands. The routed repair left no router
+Commit ``5928d2a`` left the new file out of the cleanup stage's sources, so that attempt stopped after its
+placement with ``invalid command name "route_eco_with_antenna_repair"``. Commit ``a333d9d`` adds it, and the stage
+was started a third time in the same way. The move changes nothing that the routed repair does, so its database
+stands. The routed repair left no router
 violation, so no net of a violation was destroyed. That no changed net had wires to destroy either was not looked
 into; the incremental global route that precedes the step may remove them.
 
