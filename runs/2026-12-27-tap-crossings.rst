@@ -144,7 +144,15 @@ into; the incremental global route that precedes the step may remove them.
 Not done
 --------
 
-The session ended in stage ``eco_clean``, which had put 232 slew buffers in its first round. The finish stage,
-sign-off, the own scripts and the views did not run, so this layout has no picture and no sign-off figures. The
+In the third attempt the guard met the same pin and the route went on::
+
+   eco_clean: round 1, 128 nets over 272.0 ps of slew
+   eco_clean: round 1, 232 slew buffers
+   [ERROR DRT-1231] Pin u_updater.slot_route_word\[288\]_reg/SE does not have access point
+   eco_clean: u_updater.slot_route_word\[288\]_reg/SE has no access point, wires of scan_enable_0_23 destroyed, route again
+   [INFO DRT-0199]   Number of violations = 8816.
+
+The session ended while that route ran. The finish stage, sign-off, the own scripts and the views did not run, so
+this layout has no picture and no sign-off figures. The
 setup miss of the window read data needs a repair of those paths on the routed database, and the IR drop, whose
 margin was 0.01% in run ``2026-12-26-slew-clean``, must be judged again on this layout.
