@@ -480,5 +480,5 @@ SLVT share 14.0% of 93,625 cells, no router violation, no judged DRC marker on 1
 
 The current RTL adds the mends of findings IM-23 and IM-24 to the TAP crossings. Its run
 ``2026-12-27-tap-crossings`` left setup at -40.0 ps after the global route's repair, where the earlier runs met it,
-and the routed repair ended at -20.6 ps on the updater's window read data registers, with no router violation. That
-layout has not been finished or signed off.
+and the routed repair ended at -20.6 ps on the updater's window read data registers, with no router violation. The
+cleanup stage then left 3,798 router violations, so that layout has not been finished or signed off.

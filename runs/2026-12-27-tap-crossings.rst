@@ -152,7 +152,16 @@ In the third attempt the guard met the same pin and the route went on::
    eco_clean: u_updater.slot_route_word\[288\]_reg/SE has no access point, wires of scan_enable_0_23 destroyed, route again
    [INFO DRT-0199]   Number of violations = 8816.
 
-The session ended while that route ran. The finish stage, sign-off, the own scripts and the views did not run, so
-this layout has no picture and no sign-off figures. The
+The route then stopped improving: 4,310 violations after its second iteration, 3,798 from its sixth to its 30th
+and last. The stage failed on them as it should::
+
+   eco_clean: round 1, 3798 violations left
+   Error: eco_clean.tcl, 256 eco_clean: 3798 router violations left
+
+The report holds 1,889 shorts, 1,128 end-of-line keep-outs, 270 metal spacings, 244 cut spacings, 201 end-of-line
+spacings and 66 cut shorts. They crowd around the pin without access point: 690 lie in the 20 um square from
+(120, 40) to (140, 60) um, which holds ``u_updater.slot_route_word[288]_reg`` at (122.5, 53.2) um, and most of the
+rest in the squares beside it. The cause was not looked into before the session ended. The finish stage, sign-off,
+the own scripts and the views did not run, so this layout has no picture and no sign-off figures. The
 setup miss of the window read data needs a repair of those paths on the routed database, and the IR drop, whose
 margin was 0.01% in run ``2026-12-26-slew-clean``, must be judged again on this layout.

@@ -344,7 +344,7 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0 after each round of the stage and at sign-off
      - 56.6% at sign-off
    * - 2026-12-27-tap-crossings
-     - whole run of the RTL with the mended TAP crossings, through the routed repair; the session ended in stage eco_clean, so neither the finish nor a sign-off ran
+     - whole run of the RTL with the mended TAP crossings, through the routed repair; stage eco_clean failed with 3,798 router violations left around a pin without access point, so neither the finish nor a sign-off ran
      - -20.6 after the routed repair (window read data, own timer)
      - -0.23
      - met

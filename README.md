@@ -8,7 +8,7 @@ The picture is drawn from the GDS of run `2026-12-26-slew-clean`: trie levels 1 
 
 ## Status
 
-The design at the current commit is **not signed off**, and its layout is not finished. Its RTL mends two faults in the crossings between the TAP and the core: a BIST run that started and ended while `tck` was stopped left `BIST_STATUS` through the TAP showing the run before, so that a failing run after a passing one read as a pass, and an Update-DR of `BIST_CTRL` with start and abort set could start a run. On this RTL the bench, coverage, mutants, `make tap-sim` and `make ci` pass. Run `2026-12-27-tap-crossings` (run record of that name) built its layout through the routed repair, which left setup missed at -20.6 ps on the updater's window read data registers by the flow's timer. The run stopped in the stage after it, so the finish, the sign-off, the own scripts and the views have not run on this RTL.
+The design at the current commit is **not signed off**, and its layout is not finished. Its RTL mends two faults in the crossings between the TAP and the core: a BIST run that started and ended while `tck` was stopped left `BIST_STATUS` through the TAP showing the run before, so that a failing run after a passing one read as a pass, and an Update-DR of `BIST_CTRL` with start and abort set could start a run. On this RTL the bench, coverage, mutants, `make tap-sim` and `make ci` pass. Run `2026-12-27-tap-crossings` (run record of that name) built its layout through the routed repair, which left setup missed at -20.6 ps on the updater's window read data registers by the flow's timer. The cleanup stage after it failed with 3,798 router violations left around a scan pin without access point, so the finish, the sign-off, the own scripts and the views have not run on this RTL.
 
 The last layout signed off is that of the RTL at commit `c2c8ff5`, before the mend, which repairs three faults of release 1.0: built with 1,024 objects, no walk, mark, recursive update or relink worked; an object or route window command could be queued ahead of events that were already accepted; and a TAP capture at the end of a passing BIST run could show `done` with `pass` clear. Run `2026-12-26-rtl-repairs` built that layout and run `2026-12-26-slew-clean` took it through the stage `eco_clean` to the finish and a sign-off that ended in `SIGNOFF OPEN`, with every check passed in all four modes and one goal open. The own scripts, the hand-off views and their check passed on it. The picture above and the table below are of that layout unless a row names the current RTL. `signoff/pending` lists the open goal with its figure and cause:
 
