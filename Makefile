@@ -116,8 +116,20 @@ $(BUILD)/eco.key: $(BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/extrac
 		$(FLOW_LIB) $(SDC) FORCE
 	$(key)
 
+# A routed repair stage that stops on a pin without access point (see flow/eco_route.tcl) runs again in a new
+# session, at most eight times; each stopped session's log is kept as STAGE_attemptN.log.
+define routed_stage
+	rm -f $(BUILD)/$(1)_no_access.txt $(BUILD)/$(1)_attempt*.log
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1).log | { grep -E "$(2)" || true; } && exit 0; \
+	  grep -q "the stage runs again in a new session" $(BUILD)/$(1).log || exit 1; \
+	  cp $(BUILD)/$(1).log $(BUILD)/$(1)_attempt$$attempt.log; \
+	done; \
+	exit 1
+endef
+
 $(BUILD)/eco.odb: $(BUILD)/eco.key
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log | grep -E "Error|^timing|^vt:|^eco:|Number of violations"
+	$(call routed_stage,eco,Error|^timing|^vt:|^eco:|Number of violations)
 
 eco: $(BUILD)/eco.odb
 
@@ -130,7 +142,7 @@ $(BUILD)/eco_clean.key: $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_clean.tcl fl
 $(BUILD)/eco.spef: $(BUILD)/eco.odb ;
 
 $(BUILD)/eco_clean.odb: $(BUILD)/eco_clean.key
-	$(OPENROAD) flow/eco_clean.tcl 2>&1 | tee $(BUILD)/eco_clean.log | grep -E "Error|^eco_clean:|Number of violations"
+	$(call routed_stage,eco_clean,Error|^eco_clean:|^timing|Number of violations)
 
 eco_clean: $(BUILD)/eco_clean.odb
 

@@ -382,10 +382,23 @@ of the slew limit (272 ps) gets a BUFx6f at its driver; a net of more than eight
 halves across their longer side until each group has at most eight pins within 40 um of half perimeter, and each
 group gets a BUFx6f at its centre. Only the new buffers are legalized, the global router updates the guides, and the
 wires of the changed nets and of the nets in the routed repair's last violation report are destroyed and routed
-again, with antenna repair as in the routing stage. Like the routed repair, it destroys the wires of a net whose
-pin the router finds without an access point (DRT-1231) and routes again, at most eight times. A copy is extracted
-by a process of its own, and further
-rounds, three at most, take every net still over 0.9 of the limit (288 ps). Sign-off extracts with the same rules,
+again, with antenna repair as in the routing stage. A copy is extracted by a process of its own, and further rounds,
+three at most, take every net still over 0.9 of the limit (288 ps).
+
+Each round also mends slow wires on the paths within 5 ps of failing. A net whose load pin on such a path reads more
+than 120 ps of slew is mended in one of two ways. A buffer that drives it and is the only load of its own input net
+moves to the centre of the net's loads, if that lies 10 um or more away. Any other driver that is not already a
+strong buffer gets a BUFx6f (SLVT) beside it. In run ``2026-12-27-tap-crossings`` the routed repair's third round
+had put a BUFx6f at the driver of a row select net whose ten loads spread over 53 um in x. The far loads read 212 ps
+of slew through 68 ps of wire, and 19 of the 20 failing endpoints ran through it. The moved cells are legalized
+with the new ones, and their nets are routed again like the rest.
+
+When the router stops on a pin without access point (DRT-1231), the stage writes the pin and its round to
+``eco_clean_no_access.txt`` in the build folder and stops. The Makefile then runs it again in a new session, at most
+eight times, and that session destroys the wires of the pin's net before the round's first route. The routed repair
+does the same. In two runs, destroying the net's wires and routing again within the stopped session got past the
+pin, but the router then kept the violations that it had counted when it stopped, to the end (261 in run
+``2026-12-26-rtl-repairs``, 3,798 in run ``2026-12-27-tap-crossings``, each the exact count at the stop). Sign-off extracts with the same rules,
 and its SPEF of run ``2026-12-26-slew-clean`` equals the flow's but for the date; the margins cover slews that move
 by a few picoseconds when other nets are routed beside them. The stage fails on any router violation or slow net left, and the finish starts from it. In
 run ``2026-12-26-slew-clean`` its first round put 161 buffers on 109 nets and its second one on one net, both routed

@@ -87,7 +87,7 @@ proc route_changes {round} {
 
   set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc_$round.rpt \
     -drc_report_iter_step 5 -verbose 1]
-  route_eco_with_antenna_repair eco $route_args $reports/eco_antennas_$round.rpt
+  route_eco_with_antenna_repair eco $round $route_args $reports/eco_antennas_$round.rpt
 }
 
 # Extraction rewrites every wire of the database in path order and drops the router's patches. Saved after an
