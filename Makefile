@@ -21,7 +21,7 @@ CLOCK_DB ?= $(BUILD)/cts.odb
 FLOW_LIB := flow/lib.tcl $(FLOW_SETUP)
 SDC := $(FLOW_SDC) constraints/nhr_common.sdc constraints/nhr_tester.sdc
 
-.PHONY: all synth floorplan place_global place repair cts grt route eco eco_clean finish picture clock-report signoff \
+.PHONY: all synth floorplan place_global place repair cts grt route eco eco_clean eco_hold finish picture clock-report signoff \
 	ci-flow ci check-floorplan check-layout early cases views check-views view-cases scan-def scan-sim xprop-sim \
 	bench-1024 tap-sim clean FORCE
 all: finish
@@ -146,8 +146,22 @@ $(BUILD)/eco_clean.odb: $(BUILD)/eco_clean.key
 
 eco_clean: $(BUILD)/eco_clean.odb
 
-# fill, hand-off views and GDS, from the routed repair and its cleanup or, with FINISH_FROM=route, from the routed design
-export FINISH_FROM ?= eco_clean
+# hold on the cleanup's extraction, repaired and routed again
+$(BUILD)/eco_hold.key: $(BUILD)/eco_clean.odb $(BUILD)/eco_clean.spef flow/eco_hold.tcl flow/eco_route.tcl flow/extract.tcl \
+		$(FLOW_LIB) $(SDC) FORCE
+	$(key)
+
+# the cleanup's last extraction
+$(BUILD)/eco_clean.spef: $(BUILD)/eco_clean.odb ;
+
+$(BUILD)/eco_hold.odb: $(BUILD)/eco_hold.key
+	$(call routed_stage,eco_hold,Error|^eco_hold:|^timing|Number of violations)
+
+eco_hold: $(BUILD)/eco_hold.odb
+
+# fill, hand-off views and GDS, from the routed repair, its cleanup and hold stage or, with FINISH_FROM=route, from
+# the routed design
+export FINISH_FROM ?= eco_hold
 
 $(BUILD)/final.key: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_LIB) $(SDC) scripts/stream_gds.py FORCE
 	$(key)
