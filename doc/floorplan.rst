@@ -400,9 +400,20 @@ does the same. In two runs, destroying the net's wires and routing again within 
 pin, but the router then kept the violations that it had counted when it stopped, to the end (261 in run
 ``2026-12-26-rtl-repairs``, 3,798 in run ``2026-12-27-tap-crossings``, each the exact count at the stop). Sign-off extracts with the same rules,
 and its SPEF of run ``2026-12-26-slew-clean`` equals the flow's but for the date; the margins cover slews that move
-by a few picoseconds when other nets are routed beside them. The stage fails on any router violation or slow net left, and the finish starts from it. In
+by a few picoseconds when other nets are routed beside them. The stage fails on any router violation or slow net left, and stage ``eco_hold`` follows it. In
 run ``2026-12-26-slew-clean`` its first round put 161 buffers on 109 nets and its second one on one net, both routed
 clean, and the worst slew at sign-off was 282.5 ps.
+
+Hold after the cleanup
+----------------------
+
+The cleanup stage's buffers make paths faster, and it repairs no hold. In run ``2026-12-27-tap-crossings`` it ended
+with hold missed at FF by 6.4 ps (TNS 9.8 ps): a slew buffer on the net of ``trie_wdata[35]`` fed the scan input
+of ``trie_wdata[41]`` and the write data of trie level 4's macro. The stage ``eco_hold`` follows it and reads its
+database and last extraction, with the reset ports' hold constraints of the routed repair. It repairs hold with the
+routed repair's margin of 10 ps, legalizes only the new and resized cells, routes their nets again like the
+cleanup, and extracts a copy by a process of its own. A second round works on that extraction, and the stage fails
+if hold is still missed after it. The finish stage starts from it.
 
 Closure
 -------

@@ -95,7 +95,10 @@ proc hold_round {round} {
   check_supplies
 }
 
-# extracted on a copy by a process of its own, as in the routed repair
+# extracted on a copy by a process of its own, as in the routed repair. The hold buffers leave the clock tree as it
+# is, so the port budgets stand and the constraints are not read again; the reset ports' reference-pin delays of
+# constrain_reset_hold could not be set twice (the first form of this stage stopped there in run
+# 2026-12-27-tap-crossings).
 proc extract_copy {} {
   global build
   set ::env(EXTRACT_DB) $build/eco_hold_extract.odb
@@ -107,8 +110,6 @@ proc extract_copy {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(EXTRACT_SPEF)
   }
-  read_constraints_on_tree
-  constrain_reset_hold
 }
 
 set max_rounds 2

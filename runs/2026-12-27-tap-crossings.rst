@@ -141,8 +141,8 @@ stands. The routed repair left no router
 violation, so no net of a violation was destroyed. That no changed net had wires to destroy either was not looked
 into; the incremental global route that precedes the step may remove them.
 
-Not done
---------
+Third attempt
+-------------
 
 In the third attempt the guard met the same pin and the route went on::
 
@@ -159,9 +159,82 @@ and last. The stage failed on them as it should::
    Error: eco_clean.tcl, 256 eco_clean: 3798 router violations left
 
 The report holds 1,889 shorts, 1,128 end-of-line keep-outs, 270 metal spacings, 244 cut spacings, 201 end-of-line
-spacings and 66 cut shorts. They crowd around the pin without access point: 690 lie in the 20 um square from
-(120, 40) to (140, 60) um, which holds ``u_updater.slot_route_word[288]_reg`` at (122.5, 53.2) um, and most of the
-rest in the squares beside it. The cause was not looked into before the session ended. The finish stage, sign-off,
-the own scripts and the views did not run, so this layout has no picture and no sign-off figures. The
-setup miss of the window read data needs a repair of those paths on the routed database, and the IR drop, whose
-margin was 0.01% in run ``2026-12-26-slew-clean``, must be judged again on this layout.
+spacings and 66 cut shorts. 690 lie in the 20 um square from (120, 40) to (140, 60) um, which holds
+``u_updater.slot_route_word[288]_reg`` at (122.5, 53.2) um. (A later count of the same report in 10 um squares
+found the rest spread over 223 squares, so the first reading that most of the rest lay beside that square was
+wrong.) The session ended before the cause was looked into; the next section gives it.
+
+Cause of the stuck route
+------------------------
+
+The stuck count, 3,798, is the count at which the first attempt's route stopped with DRT-1231 in its first
+iteration, 80% through. In run ``2026-12-26-rtl-repairs`` the rerun likewise kept 261 violations, the count at its
+stop, to the end of every later round. So after DRT-1231 the router keeps the stopped route's violations within
+the session. The same report also showed that most violations pair a net of the round with a neighbour and are
+spread over the die, not held in one place. A trial on the routed repair's database showed why the stage had
+destroyed no wires: the incremental global route's end removes the wires of every net that the edits touched
+(``_023043_`` had wires after ``insert_buffer`` and legalization, and none after ``global_route -end_incremental``),
+so the count holds only nets that it left.
+
+The stage now stops on DRT-1231 after writing the pin and its round to ``eco_clean_no_access.txt``, and the
+Makefile runs it again in a new session, which destroys the wires of the pin's net before that round's first route
+(commit ``7eed370``; the routed repair does the same).
+
+Slow wires on the failing paths
+-------------------------------
+
+A timing trial on the routed repair's database read every failing endpoint's path. All 20 start at
+``u_updater.slot_head[0]``. 19 run through the BUFx6f ``eco_drive_third_813319``, which the routed repair's third
+round had put beside a BUFx2 at (140.6, 68.3) um. It drives ten BUFx2 that spread from x = 141 to 88 um, and the far
+ones read 212 ps of slew through 68 ps of wire. The last, ``swp_data[28]`` at -10.1 ps, runs through an AO221x2
+that drives 83 um of wire to a wire buffer at 135 ps of slew. An OA222x2 on all of them drives 23 fF to three loads
+31 um away (164 ps). A first idea, moving a NOR2 and an AND3 of the path that sit 31 and 42 um off it, was
+dropped: one of their side inputs was itself on a failing path (-3.1 ps) and would have lost 43 um.
+
+Commit ``7eed370`` adds to each round of the cleanup the mends of the slow wires on paths within 5 ps of failing
+(Floorplan, Cleanup after the routed repair). A first form moved any lone buffer to the centre of its loads. In its
+first round it mended seven nets, and the round's extraction read the worst endpoint at +1.8 ps with five under
+5 ps; its second round then moved the BUFx6f that the first had put beside the OA222x2 39 um to its three bunched
+loads, which would have left the OA222x2 to drive the wire again. That attempt was stopped, and the rule now moves
+a buffer only when its loads spread wider than the move.
+
+Cleanup stage, fourth attempt
+-----------------------------
+
+In the run's clone at commit ``7eed370``::
+
+   make eco_clean THREADS=12 -o /var/cache/nhr-run2/nhr/eco.odb
+
+Its first session stopped on the same pin and wrote it down; the second destroyed that net's wires before the
+route::
+
+   eco_clean: round 1, 128 nets over 272.0 ps of slew
+   eco_clean: _018497_ at 164.0 ps on u_updater.win_rdata[101]_reg/D (-20.6 ps): a strong buffer beside _077941_
+   eco_clean: _018499_ at 135.1 ps on u_updater.win_rdata[101]_reg/D (-20.6 ps): a strong buffer beside _077943_
+   eco_clean: _061448_ at 134.1 ps on u_updater.win_rdata[101]_reg/D (-20.6 ps): a strong buffer beside _128362_
+   eco_clean: _061543_ at 212.0 ps on u_updater.win_rdata[101]_reg/D (-20.6 ps): eco_drive_third_813319 moves 41.1 um to the centre of 10 loads
+   eco_clean: _065469_ at 134.9 ps on swp_data[28]_reg/D (-10.1 ps): a strong buffer beside _133555_
+   eco_clean: _020215_ at 125.9 ps on u_updater.win_rdata[66]_reg/D (4.4 ps): a strong buffer beside _079767_
+   eco_clean: _020322_ at 132.2 ps on u_updater.win_rdata[66]_reg/D (4.4 ps): a strong buffer beside _079874_
+   eco_clean: 7 slow wires on 27 paths under 5.0 ps
+   eco_clean: round 1, 232 slew buffers
+   eco_clean: round 1, u_updater.slot_route_word\[288\]_reg/SE has no access point; written to eco_clean_no_access.txt, the stage runs again in a new session
+   ...
+   eco_clean: round 1, wires of scan_enable_0_23 destroyed before the route, since u_updater.slot_route_word\[288\]_reg/SE had no access point in an earlier session
+   (violations by iteration: 5266, 423, 251, 43, 30, 20, 20, 0)
+   eco_clean: round 1, 0 violations left
+   eco_clean: round 2, 1 nets over 288.0 ps of slew
+   eco_clean: 0 slow wires on 5 paths under 5.0 ps
+   (violations by iteration: 24, 1, 0)
+   eco_clean: round 2, 0 violations left
+   eco_clean: round 3, 0 nets over 288.0 ps of slew
+   timing eco_clean slow: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0
+   timing eco_clean fast: setup WNS 0.0 TNS 0.0, hold WNS -6.4 TNS -9.8
+   vt: SLVT 14883 of 94585 cells, 15.7%
+
+The whole stage took 47 minutes, the first round's route 16.7 of them. The worst setup endpoint is
+``u_updater.win_rdata[101]`` at +1.8 ps by the flow's timer, then four more of the window read data under 5 ps. The
+slew buffers made hold miss at FF: 6.4 ps from ``trie_wdata[35]`` to the scan input of ``trie_wdata[41]``, 2.8 ps to
+trie level 4's write data and 0.6 ps to the scan input of ``u_updater.win_rdata[64]``, each through a BUFx6f of
+the round. The cleanup repairs no hold, so commit ``cbff37b`` adds the stage ``eco_hold`` after it (Floorplan, Hold
+after the cleanup).
