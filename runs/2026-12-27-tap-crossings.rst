@@ -238,3 +238,63 @@ slew buffers made hold miss at FF: 6.4 ps from ``trie_wdata[35]`` to the scan in
 trie level 4's write data and 0.6 ps to the scan input of ``u_updater.win_rdata[64]``, each through a BUFx6f of
 the round. The cleanup repairs no hold, so commit ``cbff37b`` adds the stage ``eco_hold`` after it (Floorplan, Hold
 after the cleanup).
+
+Hold stage
+----------
+
+In the run's clone, with the stage of commit ``cbff37b``::
+
+   make eco_hold THREADS=12 -o /var/cache/nhr-run2/nhr/eco.odb
+
+Its first round routed clean, and the stage then stopped on reading the constraints again after its extraction::
+
+   Error: eco_hold.tcl, 125 rst_n already has an input delay with a reference pin, which OpenSTA can't replace or unset: leave the port out of the earlier set_input_delay
+
+Commit ``9f27423`` reads only the new parasitics there, and the stage ran again in the same way::
+
+   timing eco_hold_initial fast: setup WNS 0.0 TNS 0.0, hold WNS -6.4 TNS -9.8
+   eco_hold: round 1, hold WNS -6.4 ps at FF
+   [INFO RSZ-0046] Found 35 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 34 hold buffers.
+   eco_hold: round 1, 34 new or resized cells, 0 removed
+   (violations by iteration: 110, 15, 16, 12, 12, 0)
+   eco_hold: round 1, 0 violations left
+   eco_hold: round 2, hold WNS 8.8 ps at FF
+   timing eco_hold slow: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0
+   timing eco_hold fast: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0
+   vt: SLVT 14883 of 94619 cells, 15.7%
+
+The 35 endpoints count those within the 10 ps margin, with the reset ports' hold constraints of the routed repair.
+The stage took 17 minutes, 11.3 of them in the route. Setup is unchanged: ``u_updater.win_rdata[101]`` at +1.8 ps
+by the flow's timer, then ``win_rdata[32]`` at 4.1 ps and ``win_rdata[36]`` at 4.2 ps.
+
+Finish and own scripts
+----------------------
+
+``/var/cache/after_clean.sh`` (kept outside the repository) then ran, in the run's clone at commit ``9f27423``::
+
+   make finish THREADS=12 -o /var/cache/nhr-run2/nhr/eco.odb
+
+and, on cores 10 to 14 with four threads each, ``check-floorplan``, ``check-layout``, ``clock-report``,
+``scan-def``, ``scan-sim``, ``xprop-sim`` and ``views RUN=2026-12-27-tap-crossings``, with ``CLOCK_DB`` set to the
+final database and the same ``-o``. The finish took 389 s::
+
+   timing final slow: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0
+   timing final fast: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0
+   vt: SLVT 14883 of 94619 cells, 15.7%
+   stream: /var/cache/nhr-run2/nhr/final.gds, 0 faults
+
+   place: utilization 53.9%, SLVT 11.5% of 80984 cells, chains of 572 to 573 flops
+   FLOORPLAN CHECK PASSED
+   repair: utilization 55.1%, SLVT 11.1% of 87381 cells, chains of 572 to 573 flops
+   FLOORPLAN CHECK PASSED
+   final: utilization 56.9%, SLVT 15.7% of 94619 cells, chains of 572 to 573 flops
+   FLOORPLAN CHECK PASSED
+   clock crossing slow: aclk minus clk 3.0 ps
+   clock crossing fast: aclk minus clk 11.0 ps
+   CLOCK REPORT PASSED
+   scan chains: 16 chains of 572 to 573 flops, 4 lockup latches, written to /var/cache/nhr-run2/nhr/nhr_chains.txt
+
+.. image:: 2026-12-27-tap-crossings.png
+
+The picture is drawn from the final GDS.
