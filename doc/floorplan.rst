@@ -148,7 +148,11 @@ Power grid
 
 Signals use M2 to M7, and M8 and M9 carry only the supplies. The bumps form a 6 by 3 array on a 50 pitch, centred on the die, with VDD and VSS alternating in a checkerboard. Nine strap pairs fit a bump pitch, so each bump sits between a VDD and a VSS strap and its 16 um pad covers three M9 straps of its own net. The flow writes four feed points along the pad on each of these straps to ``bumps.csv`` for the drop analysis. M8 ends one M6 pitch below the core's top edge, so the M7 straps keep their length.
 
-With strap pairs under the bump rows and columns alone, the all-macro BIST dropped 6.44% on VDD (run ``2026-12-23-full-pass``), because each bump fed a single strap of 0.25 ohm/um and the current spread along it at about 1 mV a micrometre. With the straps over the whole core it dropped 2.30% on VDD and 2.18% on VSS (run ``2026-12-23-grid-straps``), and the signed-off layout drops 2.21% on VDD and 2.08% on VSS at 87.7 mW (run ``2026-12-25-whole-signoff``). Of the 16.1 mV at the worst cell in run ``2026-12-23-grid-straps``, about 9.5 mV arose in M5 and below, in the two south channels beside the trie macros (x 97 to 105 and 142 to 150), which are 8 wide and get a single M5 strap of each net. Each macro has a grid of its own that joins its M4 supply rails to the M5 straps passing over it. The M6 to M7 and M8 to M9 via arrays use a cut pitch of 0.078 and 0.114, because the tool's default arrays break the kit's cut spacing there.
+With strap pairs under the bump rows and columns alone, the all-macro BIST dropped 6.44% on VDD (run ``2026-12-23-full-pass``), because each bump fed a single strap of 0.25 ohm/um and the current spread along it at about 1 mV a micrometre. With the straps over the whole core it dropped 2.30% on VDD and 2.18% on VSS (run ``2026-12-23-grid-straps``), and the signed-off layout drops 2.21% on VDD and 2.08% on VSS at 87.7 mW (run ``2026-12-25-whole-signoff``). Of the 16.1 mV at the worst cell in run ``2026-12-23-grid-straps``, about 9.5 mV arose in M5 and below, in the two south channels beside the trie macros (x 97 to 105 and 142 to 150), which are 8 wide and get a single M5 strap of each net. That channel set the worst drop again in run
+``2026-12-27-tap-crossings``, at 2.4953% against 2.4%: its rails run from x = 96.822 to 104.814 and meet the
+straps at x = 101.96 (VDD) and 101.77 (VSS) only, since the next VDD strap, at 96.55 to 96.67, ends short of the
+rails' start. The worst cells stand at the rails' west end, beside tree and wire buffers that draw 0.82 mW in 6 by
+15. Straps that meet both ends of the rows in each 8-wide channel are the mend, and they need a new layout. Each macro has a grid of its own that joins its M4 supply rails to the M5 straps passing over it. The M6 to M7 and M8 to M9 via arrays use a cut pitch of 0.078 and 0.114, because the tool's default arrays break the kit's cut spacing there.
 
 Constraints at the ports
 ------------------------
@@ -505,4 +509,9 @@ SLVT share 14.0% of 93,625 cells, no router violation, no judged DRC marker on 1
 The current RTL adds the mends of findings IM-23 and IM-24 to the TAP crossings. Its run
 ``2026-12-27-tap-crossings`` left setup at -40.0 ps after the global route's repair, where the earlier runs met it,
 and the routed repair ended at -20.6 ps on the updater's window read data registers, with no router violation. The
-cleanup stage then left 3,798 router violations, so that layout has not been finished or signed off.
+cleanup stage, with its slow-wire mends and its rerun after a pin without access point, met setup, and the hold
+stage mended the hold misses that the cleanup's buffers made. Its sign-off failed on two classes that had closed
+before: IR drop, 2.4953% on VDD at 91.09 mW against 2.4%, and port skew in ``capture``, 63.1 ps against 58.8 on
+three registers of one leaf buffer of the tree. Setup was +1.8 ps at SS and hold 8.8 ps at FF in every mode. The
+drop peaks at the west end of the rows in the channel between trie levels 5 and 4 (Power grid), and both classes
+need a new layout.

@@ -1,5 +1,5 @@
-TAP crossings: whole run of the mended RTL, stopped before sign-off
-===================================================================
+TAP crossings: whole run of the mended RTL, to a sign-off that fails on IR drop and port skew
+============================================================================================
 
 This run builds the layout of the RTL that mends two faults in the crossings between the TAP and the core (Design
 review, IM-23 and IM-24): a run that started and ended while ``tck`` was stopped left the TAP showing the run before,
@@ -13,8 +13,11 @@ TAP bench, the documents and the crossing entries of ``signoff/nhr.toml``, and n
 Makefile's default thread count became 12 in commit ``6568fbc``, so ``make finish`` rebuilds this layout as it stands.
 
 The routed repair ended with setup missed on the window read data registers of the updater, at -20.6 ps by the
-flow's timer. The session ended during the stages after it, so no sign-off, own script or view ran on this layout,
-and the layout of the RTL before the mend (run ``2026-12-26-slew-clean``) is still the last one signed off.
+flow's timer. The cleanup stage first failed with 3,798 router violations; in a later session its cause was found
+and mended, the stage gained mends of slow wires on the failing paths, and a new stage repairs the hold misses that
+the cleanup made. The layout then met setup and hold in every mode at sign-off, but failed it on IR drop (2.4953%
+against 2.4%) and on port skew in capture mode (63.1 ps against 58.8 ps), with the recursive goal open as before.
+The layout of the RTL before the mend (run ``2026-12-26-slew-clean``) is still the last one that passed every check.
 
 RTL and tests
 -------------
@@ -298,3 +301,67 @@ final database and the same ``-o``. The finish took 389 s::
 .. image:: 2026-12-27-tap-crossings.png
 
 The picture is drawn from the final GDS.
+
+Sign-off
+--------
+
+From the run's clone at commit ``9f27423``, on cores 0 to 9, in 2,294 s::
+
+   signoff run signoff/nhr.toml -j 10 --record --out build/signoff/full
+
+::
+
+   PASS  slack        84 of 84 items passed, 1277 s
+   FAIL  ir           1 of 2 items passed, 1951 s
+           fail drop/VDD: 2.4953 % (at most 2.4), 17.5 mV at wire2543 (97.308, 20.79)
+   FAIL  clocks       43 of 44 items passed, 2047 s
+           fail port_skew/capture/SS/clk: 0.063056 ns (at most 0.0588), u_updater.slot_head_copy[32]_reg/CLK at 0.4947, mean 0.4316; 3 of 2015 port registers over
+   OPEN  goals        5 of 6 items passed, 0 s
+   SIGNOFF FAIL nhr (not signed off): 25 passed; failed: ir, clocks; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them the bench (17 of 17), gate-level simulation (24 of 24), equivalence, LVS,
+DRC (on 116 of the die's 578 windows), routing, crossings (16 of 16), electrical, parasitics and the slack of all
+four modes: setup +1.844 ps and hold +8.784 ps at worst, at 91.09 mW. ``--record`` wrote this run's figures to
+``runs/signoff.csv``; they were not kept, since the layout is not signed off, and the file still holds those of run
+``2026-12-26-slew-clean``.
+
+IR drop. The median cell reads 4.0 mV of drop, the worst 17.5 mV. The worst cells stand at the west end of the rows
+in the 6 um channel between the macros of trie levels 5 and 4, from (96.9, 20.8) um up. The rectangle from (96, 15)
+to (102, 30) um holds 412 cells drawing 0.82 mW in the all-macro BIST workload, about 9 W/mm2 against 1.6 over the
+die. The largest draws there are the clock tree's ``clkbuf_6_10_0_clk_regs`` and the leaf buffers
+``clkbuf_leaf_815`` to ``clkbuf_leaf_818`` (7.4 to 10.6 uW each), then wire buffers of 5 to 6 uW. The earlier layout
+of the same floorplan and grid read 2.39%. In that channel the rows' rails run from x = 96.822 to 104.814 um, and
+each VDD and VSS rail meets the M5 straps through one via stack, at x = 101.96 and 101.77 um (74 of each between
+y = 5 and 45 um, one a rail, read from the final database). The next VDD strap to the west, at 96.55 to 96.67 um,
+ends just short of the rails' start, so the cells at the rails' west end draw through 5 um of 18 nm M1 and M2 rail,
+and the channel's whole current through one strap pair. The grid does not change after routing, so this needs a
+new layout: straps that meet both ends of the rows in each macro channel, or fewer tree and wire buffers there.
+
+Port skew. In capture mode the reset reaches every register that it resets through the synchronizers' bypass, so
+2,015 registers count as port registers. The three over the window are clocked from one leaf buffer,
+``clkbuf_leaf_90_clk_regs``, with no useful skew buffer above them: the tree itself puts them 63.1 ps after the
+mean, against 58.8 ps. The earlier layout's worst was 44.3 ps. The routed repair keeps its own skew buffers inside
+the window, but nothing checks the leaves that the tree builds.
+
+Own scripts and views
+---------------------
+
+``scan-sim`` passed on all 16 chains of the final netlist (``SCAN PASS``), and ``xprop-sim`` on the synthesized and
+the final netlist (800 ``clk`` cycles each after reset, ``XPROP PASS``). ``make views RUN=2026-12-27-tap-crossings``
+wrote the hand-off set; its manifest names commit ``4f975cf``, which adds only this record to ``9f27423``:
+
+.. code-block:: text
+
+   nhr.gds            190151296  524c7ddb51467a85aeb5663391b8d4e5499191ced271a7df7b2b2532741fada2
+   nhr.lef                48088  703bebe22ab2ec5aed2da1307698467b1e00ebec6440c9ee2ff05f8f83e8d043
+   nhr.v               37698567  675c3ffa24614f18e0934c52dd0950d9b6699c05c3ea32d5c097113aacf5f10a
+   nhr_ss.lib            212950  8df12f723387a1765d4beedbd578b555e424a2151d7de9d86046e55a6992fd7a
+   nhr_ff.lib            212542  1430ed7a0a4fcedf00d56dcba48c0cd4764acdf64ee2dbea2ebec7408b43ea17
+
+``make check-views`` then read each view back, after the sign-off::
+
+   sdc nhr_func.sdc: setup at SS +1.8 ps (sign-off +1.8, +0.0); hold at FF +8.8 ps (sign-off +8.8, +0.0); ...
+   check-views: every view passes
+   tests/cases/views_unknown_port.sdc: failed as expected (FAIL views_unknown_port.sdc: unmatched object)
+
+These views are of a layout that is not signed off, and are not for hand-off.

@@ -344,10 +344,10 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0 after each round of the stage and at sign-off
      - 56.6% at sign-off
    * - 2026-12-27-tap-crossings
-     - whole run of the RTL with the mended TAP crossings, through the routed repair; stage eco_clean failed with 3,798 router violations left around a pin without access point, so neither the finish nor a sign-off ran
-     - -20.6 after the routed repair (window read data, own timer)
-     - -0.23
-     - met
+     - whole run of the RTL with the mended TAP crossings; the routed repair left -20.6 ps, and stage eco_clean, in its fourth attempt with the slow-wire mends and the rerun after a pin without access point, met setup; stage eco_hold mended its hold miss of -6.4 ps; finish, own scripts and views passed; sign-off SIGNOFF FAIL on IR drop (2.4953% on VDD against 2.4) and port skew in capture mode (63.1 ps against 58.8 on 3 of 2,015 registers), with the recursive goal open
+     - +1.8 (sign-off: +1.844, all modes)
      - 0
-     - 0 after each round of the routed repair
-     - 57% after the routed repair (its own report)
+     - +8.8 (sign-off: +8.784)
+     - 0
+     - 0 after every round; sign-off's routing, DRC and LVS checks pass
+     - 56.9% after the finish (make check-layout)
