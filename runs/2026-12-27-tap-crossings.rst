@@ -337,6 +337,15 @@ ends just short of the rails' start, so the cells at the rails' west end draw th
 and the channel's whole current through one strap pair. The grid does not change after routing, so this needs a
 new layout: straps that meet both ends of the rows in each macro channel, or fewer tree and wire buffers there.
 
+A trial judged the mend before a new layout. Sign-off's own drop script for VDD (``ir/VDD.tcl`` in its output
+folder, with the same cell powers and bump feed points) was run again outside sign-off on two databases, one thread
+each. On this run's final database it read 17.467 mV (2.4953%), as sign-off did. On a copy whose VDD and VSS grid
+was removed and built again by ``flow/nhr/pdn.tcl`` with the M5 straps at a 2.7 um pitch instead of 5.4 (the bump
+feed point part left out, since the points are sign-off's), it read 10.8 mV (1.54%), with the worst cell still
+``wire2543``. The copy's new straps cross routed signal wires, so the trial says nothing about routing; the doubled
+M5 straps take twice the M5 tracks and via stacks (10,662 against 21,113 M3 pieces of VDD), and a new layout must
+show that it still routes clean.
+
 Port skew. In capture mode the reset reaches every register that it resets through the synchronizers' bypass, so
 2,015 registers count as port registers. The three over the window are clocked from one leaf buffer,
 ``clkbuf_leaf_90_clk_regs``, with no useful skew buffer above them: the tree itself puts them 63.1 ps after the
