@@ -128,7 +128,7 @@ Power grid
    * - M5
      - vertical straps, VDD and VSS pairs
      - 0.12
-     - 5.4
+     - 2.7 (5.4 in every layout up to run ``2026-12-27-tap-crossings``)
    * - M6
      - horizontal straps
      - 0.288
@@ -152,7 +152,11 @@ With strap pairs under the bump rows and columns alone, the all-macro BIST dropp
 ``2026-12-27-tap-crossings``, at 2.4953% against 2.4%: its rails run from x = 96.822 to 104.814 and meet the
 straps at x = 101.96 (VDD) and 101.77 (VSS) only, since the next VDD strap, at 96.55 to 96.67, ends short of the
 rails' start. The worst cells stand at the rails' west end, beside tree and wire buffers that draw 0.82 mW in 6 by
-15. Straps that meet both ends of the rows in each 8-wide channel are the mend, and they need a new layout. Each macro has a grid of its own that joins its M4 supply rails to the M5 straps passing over it. The M6 to M7 and M8 to M9 via arrays use a cut pitch of 0.078 and 0.114, because the tool's default arrays break the kit's cut spacing there.
+15. Straps that meet both ends of the rows in each 8-wide channel are the mend, and they need a new layout. Sign-off's
+own drop script on a copy of that layout with the grid rebuilt at an M5 pitch of 2.7 read 1.54%, so the grid now
+has M5 at that pitch. The trial run ``2026-12-27-m5-half-pitch`` took the same RTL to global route with it: 2% fewer
+routing resources (6.6% on M5), no overflow, and setup and hold met after the global route's repair. No layout with
+this grid has been routed in detail or signed off yet. Each macro has a grid of its own that joins its M4 supply rails to the M5 straps passing over it. The M6 to M7 and M8 to M9 via arrays use a cut pitch of 0.078 and 0.114, because the tool's default arrays break the kit's cut spacing there.
 
 Constraints at the ports
 ------------------------

@@ -351,3 +351,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - 0 after every round; sign-off's routing, DRC and LVS checks pass
      - 56.9% after the finish (make check-layout)
+   * - 2026-12-27-m5-half-pitch
+     - trial to global route of the RTL of run 2026-12-27-tap-crossings with M5 straps at a 2.7 um pitch; same placement and tree; no overflow with 2% fewer routing resources
+     - met after the global route's repair (-361.0 before it)
+     - 0
+     - met
+     - 0
+     - not run
+     - 56% after the global route's repair

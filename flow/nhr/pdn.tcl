@@ -16,7 +16,10 @@ set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at half the M6 pitch: in run 2026-12-27-tap-crossings the rows of the 8 um channel between trie levels 5 and 4
+# met a 5.4 um pitch through one strap pair, and the drop there read 2.50% against 2.4%; sign-off's drop script on
+# that database with the grid rebuilt at 2.7 um read 1.54%
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 25.0 -offset 3.0
 

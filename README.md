@@ -8,7 +8,7 @@ The picture is drawn from the GDS of run `2026-12-26-slew-clean`: trie levels 1 
 
 ## Status
 
-The design at the current commit is **not signed off**. Its RTL mends two faults in the crossings between the TAP and the core: a BIST run that started and ended while `tck` was stopped left `BIST_STATUS` through the TAP showing the run before, so that a failing run after a passing one read as a pass, and an Update-DR of `BIST_CTRL` with start and abort set could start a run. On this RTL the bench, coverage, mutants, `make tap-sim` and `make ci` pass. Run `2026-12-27-tap-crossings` (run record of that name) built its layout through the stages `eco_clean` and `eco_hold` to the finish. Its sign-off ended in `SIGNOFF FAIL`: setup and hold met in all four modes (+1.8 and +8.8 ps), and every other check passed but two. IR drop reads 2.4953% on VDD against 2.4%, in the macro channel between trie levels 5 and 4, whose rows reach the grid through one M5 strap pair. Port skew in capture mode reads 63.1 ps against 58.8 on three registers of one clock tree leaf. Both need a new layout. The own scripts, the views and their check passed on it, but its views are not for hand-off.
+The design at the current commit is **not signed off**. Its RTL mends two faults in the crossings between the TAP and the core: a BIST run that started and ended while `tck` was stopped left `BIST_STATUS` through the TAP showing the run before, so that a failing run after a passing one read as a pass, and an Update-DR of `BIST_CTRL` with start and abort set could start a run. On this RTL the bench, coverage, mutants, `make tap-sim` and `make ci` pass. Run `2026-12-27-tap-crossings` (run record of that name) built its layout through the stages `eco_clean` and `eco_hold` to the finish. Its sign-off ended in `SIGNOFF FAIL`: setup and hold met in all four modes (+1.8 and +8.8 ps), and every other check passed but two. IR drop reads 2.4953% on VDD against 2.4%, in the macro channel between trie levels 5 and 4, whose rows reach the grid through one M5 strap pair. Port skew in capture mode reads 63.1 ps against 58.8 on three registers of one clock tree leaf. Both need a new layout. The own scripts, the views and their check passed on it, but its views are not for hand-off. The grid at the current commit has its M5 straps at half the pitch, after a drop trial on that layout (1.54% against 2.50%) and trial run `2026-12-27-m5-half-pitch`, which took the RTL to global route with no overflow; no layout with this grid has been routed in detail or signed off.
 
 The last layout that passed every check is that of the RTL at commit `c2c8ff5`, before the mend, which repairs three faults of release 1.0: built with 1,024 objects, no walk, mark, recursive update or relink worked; an object or route window command could be queued ahead of events that were already accepted; and a TAP capture at the end of a passing BIST run could show `done` with `pass` clear. Run `2026-12-26-rtl-repairs` built that layout and run `2026-12-26-slew-clean` took it through the stage `eco_clean` to the finish and a sign-off that ended in `SIGNOFF OPEN`, with every check passed in all four modes and one goal open. The own scripts, the hand-off views and their check passed on it. The picture above and the table below are of that layout unless a row names the current RTL. `signoff/pending` lists the open goal with its figure and cause:
 
