@@ -178,15 +178,18 @@ module nhr_tap (
     end
 
     // bist requests
-    // The start and abort bits stay put until the next Update-DR of BIST_CTRL, so the core reads both
-    // in the one cycle in which it sees the toggle change.
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             request_toggle <= 1'b0;
-            request_start <= 1'b0;
-            request_abort <= 1'b0;
         end else if (state == UPDATE_DR && instruction == BIST_CTRL && data_shift[1:0] != 2'b00) begin
             request_toggle <= !request_toggle;
+        end
+    end
+
+    // The start and abort bits have no reset and change only with the toggle, so they are settled in the
+    // cycle in which the core reads them, whenever trst_n falls.
+    always_ff @(posedge tck) begin
+        if (state == UPDATE_DR && instruction == BIST_CTRL && data_shift[1:0] != 2'b00) begin
             request_start <= data_shift[0];
             request_abort <= data_shift[1];
         end
