@@ -136,7 +136,7 @@ Abort and reset
      - ends any run and clears ``done``, the results and the run count
      - 4 or 5 after ``rst_n`` falls at its pin
 
-At that edge ``running`` clears and the macros return to the core. The tracker is disabled on the next edge, or on the same edge for ``rst_n``, and ``done`` stays clear. The ranges allow for a first synchronizer stage that takes the change one edge late, and for ``aresetn`` also for the phase of ``aclk``. The results registered so far are left in place but are not valid. A start and an abort in the same cycle are taken as an abort, and a start while a run is in progress is ignored. A TAP request is one toggle, which reaches the core through a synchronizer and an edge detector, and the start and abort bits of its Update-DR are held beside it until the next Update-DR of ``BIST_CTRL``. The core reads both bits in the cycle in which it sees the toggle change, so an Update-DR with both bits set is taken as an abort however the wires are skewed. Requests are ignored while ``trst_n`` is asserted, because ``trst_n`` clears the toggle and the bits. A core reset clears the synchronizer, so a request is lost if the rising edge of ``tck`` that leaves Update-DR comes before the core leaves reset, at the fourth or fifth ``clk`` edge after ``rst_n`` rises at its pin. A request whose edge comes after the fifth is taken.
+At that edge ``running`` clears and the macros return to the core. The tracker is disabled on the next edge, or on the same edge for ``rst_n``, and ``done`` stays clear. The ranges allow for a first synchronizer stage that takes the change one edge late, and for ``aresetn`` also for the phase of ``aclk``. The results registered so far are left in place but are not valid. A start and an abort in the same cycle are taken as an abort, and a start while a run is in progress is ignored. A TAP request is one toggle, which reaches the core through a synchronizer and an edge detector, and the start and abort bits of its Update-DR are held beside it until the next Update-DR of ``BIST_CTRL``. The core reads both bits in the cycle in which it sees the toggle change, so an Update-DR with both bits set is taken as an abort however the wires are skewed. ``trst_n`` clears the toggle but not the bits, which have no reset and change only at an Update-DR of ``BIST_CTRL``. Requests are ignored while ``trst_n`` is asserted, because the core takes a toggle change only while its synchronized copy of ``trst_n`` is high. A request that is on its way into the core when ``trst_n`` falls is either ignored or taken and then ended by ``trst_n``, and every register of the run control takes the same of the two outcomes, since the bits that it reads are settled in the cycle in which it reads them. A core reset clears the synchronizer, so a request is lost if the rising edge of ``tck`` that leaves Update-DR comes before the core leaves reset, at the fourth or fifth ``clk`` edge after ``rst_n`` rises at its pin. A request whose edge comes after the fifth is taken.
 
 After a run
 -----------
@@ -177,7 +177,7 @@ A start holds the tracker and waits until it is idle. The sequencer then selects
 
 Addresses run over 256 rows. The 64-row macros are enabled only for rows below 64, so they see the same elements in the same order over their own rows.
 
-A read is compared two cycles after it is issued. In the cycle that the macro drives its output, the data is compared with the expected pattern and folded into groups of 16 bits, which are registered in the macro's channel. Within a group the expected bit only selects whether the even or the odd bits must be all ones or all zeros, so the pattern reaches one gate per group rather than every data bit. In the next cycle the groups are combined and the macro's result register is updated. The first mismatch sets the fail flag and stores the row. Later mismatches leave the row as it is. The group registers load only while a read is being compared, so they hold still outside a run. ``running`` and ``done`` are each driven by a register of their own, so each input of the TAP's status synchronizer comes from one flip-flop.
+A read is compared two cycles after it is issued. In the cycle that the macro drives its output, the data is compared with the expected pattern and folded into groups of 16 bits, which are registered in the macro's channel. Within a group the expected bit only selects whether the even or the odd bits must be all ones or all zeros, so the pattern reaches one gate per group rather than every data bit. In the next cycle the groups are combined and the macro's result register is updated. The first mismatch sets the fail flag and stores the row. Later mismatches leave the row as it is. The group registers load only while a read is being compared, so they hold still outside a run. ``running`` is driven by a register of its own, so the input of the TAP's status synchronizer comes from one flip-flop.
 
 Checking the result path
 ------------------------

@@ -277,3 +277,9 @@ The plan was reviewed before any design work, against the requirements alone and
      - A request is one toggle, and the start and abort bits stay in TAP registers until the next Update-DR. The core reads both in the cycle in which it sees the toggle change.
      - ``make tap-sim``, with the toggle and the bits reaching the core 1.1 ns apart in both orders, at eight phases.
      - passes on the RTL (commit ``7b0f58e``); the layout of run ``2026-12-27-tap-crossings`` is not finished
+   * - IM-25
+     - ``trst_n`` cleared the held start and abort bits in the TAP's asynchronous reset, while the core reads both without a synchronizer in the cycle in which it sees the request toggle change. A ``trst_n`` that fell near that ``clk`` edge changed them as the run control sampled them, so ``state``, ``running``, ``owner_tap``, ``done`` and ``pass`` could take different decisions, and an abort could leave ``state`` idle with ``running`` set.
+     - serious
+     - The start and abort bits have no reset and change only at an Update-DR of ``BIST_CTRL``, so they are settled whenever ``trst_n`` falls. ``trst_n`` still clears the toggle, which crosses through the synchronizer.
+     - ``make tap-sim``, with ``trst_n`` falling at five offsets in each ``clk`` cycle of 40 TAP starts' and 40 TAP aborts' way into the core, and a check that the bits never change in a cycle in which the core reads them.
+     - passes on the RTL (commit ``3feab0a``), 20 errors on the RTL before it

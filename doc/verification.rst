@@ -279,11 +279,24 @@ drives ``nhr`` only at its ports. Each is part of ``make ci``.
        ``done``, as must a capture five periods or more after the end of a run. Then, at eight phases, an Update-DR of ``BIST_CTRL`` with start and abort set is
        sent with the request bits reaching the core 1.1 ns after the toggle, and again 1.1 ns
        before it. No run may start, ``done`` and the results must stay, and the tracker must be
-       neither held nor disabled. Throughout, the bench checks the report crossing inside: the
+       neither held nor disabled. Then ``trst_n`` falls at five offsets in every ``clk`` cycle
+       from the ``tck`` edge that leaves Update-DR to the eighth ``clk`` edge after it, 40 times
+       on the way of a TAP start after a failing run and 40 times on the way of a TAP abort of a
+       run started over AXI4-Lite. A start must either be ignored, with ``done`` and the results
+       kept, or be taken and ended three or four edges after ``trst_n`` falls, with ``done`` clear
+       and the tracker disabled once. An abort must either leave the run to complete with its
+       results or end it four or five edges after the Update-DR edge, with ``done`` clear and the
+       tracker disabled once. Both outcomes must occur for starts and for aborts. After each case
+       ``trst_n`` rises, ``BIST_CTRL`` is selected again and the failing run is repeated where it
+       is needed. Throughout, the bench checks the report crossing inside: the
        report results change only in a ``clk`` cycle that flips the report toggle, a TAP load
        happens only while the core's toggle equals the one in the TAP's synchronizer, and the TAP's
-       copy changes only at a load. The check fails unless the bench prints ``TAP PASS`` and no
-       ``ERROR``.
+       copy changes only at a load. It also checks that the start and abort bits at the core's
+       inputs, which the core reads without a synchronizer, hold the value of the previous ``clk``
+       edge and have no edge within one ``clk`` period before an edge at which the core reads them.
+       In the run control, ``running`` must be set in every state but the idle one and clear in
+       the idle one, ``done`` must never be set with ``running``, and ``pass`` never without
+       ``done``. The check fails unless the bench prints ``TAP PASS`` and no ``ERROR``.
 
 Figures
 -------

@@ -94,7 +94,7 @@ reason = "a BIST request is one toggle, held until the next TAP update, far long
 scheme = "qualified"
 from = ["tap_request_start_reg", "tap_request_abort_reg"]
 gated_by = ["u_mbist.u_tap_sync.capture*"]
-reason = "the start and abort bits change with the request toggle and stay put until the next TAP update, and the core reads both in the one cycle in which the synchronized toggle shows a change, two cycles or more after they last changed"
+reason = "the start and abort bits have no reset and change only with the request toggle at a TAP update, and the core reads both in the one cycle in which the synchronized toggle shows a change, two cycles or more after they last changed"
 
 [[crossing]]
 scheme = "synchroniser"

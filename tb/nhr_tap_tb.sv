@@ -240,6 +240,73 @@ module nhr_tap_tb;
     end
   end
 
+  // The core reads the start and abort bits without a synchronizer in the cycle in which request_tap is set,
+  // so the bench fails any edge of them within one clk period before an edge that samples request_tap high.
+  // request_tap is taken at the falling edge, because it changes only after rising edges.
+  realtime request_bits_changed = 0;
+  bit [1:0] request_bits_edge;
+  bit request_read;
+  int request_reads = 0;
+  string request_case = "TAP request";
+
+  // An always block with a plain sensitivity list is combinational logic to Verilator, and one that only
+  // stored the time never updated it, so a process that waits on the bits keeps the time instead.
+  initial begin
+    forever begin
+      @(core_request_start or core_request_abort);
+      request_bits_changed = $realtime;
+    end
+  end
+
+  always @(negedge clk) begin
+    request_read = u_mbist.request_tap === 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (request_read) begin
+      request_reads++;
+      if ({core_request_abort, core_request_start} !== request_bits_edge) begin
+        fail_check($sformatf("%s: request bits %b at a clk edge that reads them, %b at the edge before", request_case,
+                             {core_request_abort, core_request_start}, request_bits_edge));
+      end
+      if ($realtime - request_bits_changed < CLK_PERIOD_NS) begin
+        fail_check($sformatf("%s: request bits changed %0.3f ns before a clk edge that reads them", request_case,
+                             $realtime - request_bits_changed));
+      end
+    end
+    request_bits_edge = {core_request_abort, core_request_start};
+  end
+
+  // run control consistency
+  always @(negedge clk) begin
+    if (!$isunknown({u_mbist.state, running, done, pass})) begin
+      if (running != (u_mbist.state != 2'd0) || (running && done) || (pass && !done)) begin
+        fail_check($sformatf("run control state %0d running %0d done %0d pass %0d", u_mbist.state, running, done,
+                             pass));
+      end
+    end
+  end
+
+  // clk edges, run ends and tracker disables
+  int clk_edges = 0;
+  int run_end_edge = 0;
+  int tracker_disables = 0;
+  bit running_before = 0;
+
+  always @(posedge clk) begin
+    clk_edges++;
+  end
+
+  always @(negedge clk) begin
+    if (running_before && !running) begin
+      run_end_edge = clk_edges;
+    end
+    if (tracker_disable) begin
+      tracker_disables++;
+    end
+    running_before = running;
+  end
+
   function results_t failing_run(int macro, bit [7:0] row);
     results_t r;
     r = '0;
@@ -466,6 +533,152 @@ module nhr_tap_tb;
     load_instruction(BIST_CTRL);
   endtask
 
+  // trst_n falls after the Update-DR edge (edge 0) or after one of the next clk edges
+  localparam int TRST_EDGES = 8;
+  localparam int TRST_OFFSETS = 5;
+  localparam int TRST_MACRO = 4;
+  localparam int TRST_ROW = 93;
+
+  int trst_starts = 0;
+  int trst_starts_taken = 0;
+  int trst_aborts = 0;
+  int trst_aborts_taken = 0;
+
+  function real trst_offset(int k);
+    return 0.02 + k * (CLK_PERIOD_NS - 0.04) / (TRST_OFFSETS - 1);
+  endfunction
+
+  function string trst_name(string request, int edge_index, real offset_ns);
+    return $sformatf("TAP %s, trst_n %0.3f ns after %s", request, offset_ns,
+                     edge_index == 0 ? "the Update-DR edge" : $sformatf("clk edge %0d", edge_index));
+  endfunction
+
+  task automatic trst_fall(int edge_index, real offset_ns, output int fall_edge);
+    repeat (edge_index) @(posedge clk);
+    #(offset_ns);
+    trst_n = 0;
+    fall_edge = clk_edges;
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  task automatic trst_release();
+    @(negedge tck);
+    trst_n = 1;
+    tap_steps(1, 1'b0);
+    load_instruction(BIST_CTRL);
+  endtask
+
+  // a TAP start after a failing run, which trst_n either keeps out or ends
+  task automatic trst_start(int edge_index, real offset_ns);
+    string what;
+    results_t kept;
+    int started_before;
+    int disables_before;
+    int completed_before;
+    int fall_edge;
+    what = trst_name("start", edge_index, offset_ns);
+    request_case = what;
+    kept = {pass, fail, first_addr};
+    if (!done || running || kept != failing_run(TRST_MACRO, 8'(TRST_ROW))) begin
+      fail_check($sformatf("%s: done %0d running %0d before the start, not the failing run", what, done, running));
+    end
+    started_before = runs_started;
+    completed_before = runs;
+    trst_starts++;
+    tap_command(2'b01);
+    disables_before = tracker_disables;
+    trst_fall(edge_index, offset_ns, fall_edge);
+
+    if (running || hold_request || bist_active || runs != completed_before) begin
+      fail_check($sformatf("%s: running %0d hold %0d active %0d, run count %0d after %0d", what, running,
+                           hold_request, bist_active, runs, completed_before));
+    end
+    if (runs_started == started_before) begin
+      if (!done || {pass, fail, first_addr} != kept) begin
+        fail_check($sformatf("%s: no run, but done %0d pass %0d fail %h rows %h", what, done, pass, fail, first_addr));
+      end
+      if (tracker_disables != disables_before || u_mbist.owner_tap) begin
+        fail_check($sformatf("%s: no run, but %0d tracker disables and owner_tap %0d", what,
+                             tracker_disables - disables_before, u_mbist.owner_tap));
+      end
+    end else begin
+      trst_starts_taken++;
+      if (runs_started - started_before != 1 || !u_mbist.owner_tap) begin
+        fail_check($sformatf("%s: %0d runs started, owner_tap %0d", what, runs_started - started_before,
+                             u_mbist.owner_tap));
+      end
+      if (done || pass || fail != '0 || first_addr != '0) begin
+        fail_check($sformatf("%s: run taken, but done %0d pass %0d fail %h rows %h", what, done, pass, fail,
+                             first_addr));
+      end
+      if (tracker_disables - disables_before != 1) begin
+        fail_check($sformatf("%s: run taken, but %0d tracker disables", what, tracker_disables - disables_before));
+      end
+      if (run_end_edge - fall_edge < 3 || run_end_edge - fall_edge > 4) begin
+        fail_check($sformatf("%s: the run ended %0d clk edges after trst_n fell", what, run_end_edge - fall_edge));
+      end
+    end
+
+    trst_release();
+    if (!done) begin
+      axi_pulse(1, 0);
+      wait_done(what);
+    end
+    request_case = "TAP request";
+  endtask
+
+  // a TAP abort of a failing run started over AXI4-Lite, which trst_n either keeps out or lets through
+  task automatic trst_abort(int edge_index, real offset_ns);
+    string what;
+    int disables_before;
+    int completed_before;
+    int update_edge;
+    int fall_edge;
+    what = trst_name("abort", edge_index, offset_ns);
+    request_case = what;
+    completed_before = runs;
+    axi_pulse(1, 0);
+    wait_running(what);
+    trst_aborts++;
+    tap_command(2'b10);
+    update_edge = clk_edges;
+    disables_before = tracker_disables;
+    trst_fall(edge_index, offset_ns, fall_edge);
+
+    if (u_mbist.owner_tap) begin
+      fail_check($sformatf("%s: owner_tap set on a run started over AXI4-Lite", what));
+    end
+    if (running) begin
+      if (tracker_disables != disables_before) begin
+        fail_check($sformatf("%s: run kept, but %0d tracker disables", what, tracker_disables - disables_before));
+      end
+    end else begin
+      trst_aborts_taken++;
+      if (done || pass || runs != completed_before || hold_request || bist_active) begin
+        fail_check($sformatf("%s: run aborted, but done %0d pass %0d run count %0d after %0d hold %0d active %0d",
+                             what, done, pass, runs, completed_before, hold_request, bist_active));
+      end
+      if (tracker_disables - disables_before != 1) begin
+        fail_check($sformatf("%s: run aborted, but %0d tracker disables", what, tracker_disables - disables_before));
+      end
+      if (run_end_edge - update_edge < 4 || run_end_edge - update_edge > 5) begin
+        fail_check($sformatf("%s: the run ended %0d clk edges after the Update-DR edge", what,
+                             run_end_edge - update_edge));
+      end
+    end
+
+    trst_release();
+    if (running) begin
+      wait_done(what);
+      if (runs != completed_before + 1 || {pass, fail, first_addr} != failing_run(TRST_MACRO, 8'(TRST_ROW))) begin
+        fail_check($sformatf("%s: run kept, but it ended with run count %0d after %0d, pass %0d fail %h rows %h",
+                             what, runs, completed_before, pass, fail, first_addr));
+      end
+    end
+    request_case = "TAP request";
+  endtask
+
   initial begin
     bit [STATUS_BITS-1:0] status;
     realtime captured_at;
@@ -561,9 +774,31 @@ module nhr_tap_tb;
     wait_running("TAP start after the start and abort tests");
     wait_done("TAP start after the start and abort tests");
 
+    // trst_n on the way of a TAP start and of a TAP abort
+    inject = 16'h4 | 16'(TRST_MACRO << 4) | 16'(TRST_ROW << 8);
+    axi_pulse(1, 0);
+    wait_done("failing run before the trst_n cases");
+    for (int edge_index = 0; edge_index < TRST_EDGES; edge_index++) begin
+      for (int k = 0; k < TRST_OFFSETS; k++) begin
+        trst_start(edge_index, trst_offset(k));
+      end
+    end
+    for (int edge_index = 0; edge_index < TRST_EDGES; edge_index++) begin
+      for (int k = 0; k < TRST_OFFSETS; k++) begin
+        trst_abort(edge_index, trst_offset(k));
+      end
+    end
+    inject = '0;
+
     $display("tap: %0d captures, %0d of them with done, %0d report words loaded", captures, captures_done, report_loads);
     if (captures_done == 0 || captures_done == captures) begin
       fail_check("the captures did not see both done and not done");
+    end
+    $display("tap: %0d request reads, trst_n met %0d TAP starts with %0d taken and %0d TAP aborts with %0d taken",
+             request_reads, trst_starts, trst_starts_taken, trst_aborts, trst_aborts_taken);
+    if (trst_starts_taken == 0 || trst_starts_taken == trst_starts || trst_aborts_taken == 0 ||
+        trst_aborts_taken == trst_aborts) begin
+      fail_check("the trst_n cases did not see both a request taken and one kept out");
     end
     if (errors == 0) begin
       $display("TAP PASS");

@@ -51,7 +51,7 @@ The object count was set to 768, the lowest the architects accept, because the f
 
 ## RTL freeze
 
-The RTL is frozen at commit `c04a279` (run record `2026-12-25-rtl-freeze`, figures from run `2026-12-25-whole-run`). After synthesis it holds 78,909 standard cells of 9,194 um2, and after routing 101,378 cells of 11,640 um2 beside 18,115 um2 of macros. The core is 325.08 by 162.54 um and the die 333.72 by 166.86 um (55,685 um2), a 2:1 outline that the frozen RTL fills to 53.7% after detailed placement. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test. The repairs of findings IM-19 to IM-21, IM-23 and IM-24 (Design review) are the RTL changes since release 1.0, each with the test that failed before it.
+The RTL is frozen at commit `c04a279` (run record `2026-12-25-rtl-freeze`, figures from run `2026-12-25-whole-run`). After synthesis it holds 78,909 standard cells of 9,194 um2, and after routing 101,378 cells of 11,640 um2 beside 18,115 um2 of macros. The core is 325.08 by 162.54 um and the die 333.72 by 166.86 um (55,685 um2), a 2:1 outline that the frozen RTL fills to 53.7% after detailed placement. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test. The repairs of findings IM-19 to IM-21 and IM-23 to IM-25 (Design review) are the RTL changes since release 1.0, each with the test that failed before it.
 
 ## Building and testing
 
@@ -61,7 +61,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 |---|---|
 | `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, `make bench-1024` and `make tap-sim` |
 | `make bench-1024` | every bench run on a build with `NUM_OBJECTS` at 1,024, the top of the usable range, which the sign-off bench cannot build because it overrides no parameter |
-| `make tap-sim` | the TAP and the BIST controller together, with run ends, starts and core resets around `tck` edges and runs while `tck` is stopped; every capture that shows `done` must show the last completed run's results. Also an Update-DR with start and abort set, the request wires skewed both ways, which must start no run |
+| `make tap-sim` | the TAP and the BIST controller together, with run ends, starts and core resets around `tck` edges and runs while `tck` is stopped; every capture that shows `done` must show the last completed run's results. Also an Update-DR with start and abort set, the request wires skewed both ways, which must start no run, and `trst_n` falling at five offsets in every `clk` cycle of a TAP start's and a TAP abort's way into the core, where the request bits must never change in a cycle in which the core reads them |
 | `make place` | synthesis, floorplan, placement and timing repair |
 | `make signoff` | the whole flow to GDS from a clean checkout, then the full sign-off run (`SIGNOFF_FLAGS`, default `--record`; a release run sets `--release`, which judges the figures against `runs/signoff.csv` instead) and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation, the hand-off views and their check) |
 | `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (a threshold voltage swap on failing paths, clock tree balance scored on the nearly failing paths, slew, load and hold repair on extracted parasitics, buffers at the drivers of nets still over the slew limit, split clock leaves, useful skew that delays the clock of failing capture registers off the port paths, a second slew and hold round on the first round's extraction, a third round with strong buffers at the drivers of slow nets on failing paths, useful skew down to 10 ps of slack, sizing, pin swaps and hold repair, each round routing only the changed nets and each extraction made on a copy of the database by a process of its own, then the swap again, and last an SLVT swap of the registers on paths within 10 ps of failing), which stage `eco_clean` follows; and a whole run that finishes from the routed design instead |
