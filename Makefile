@@ -134,7 +134,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key
 eco: $(BUILD)/eco.odb
 
 # slew on the routed repair's extraction, and the router violations that it left, routed again with new wires
-$(BUILD)/eco_clean.key: $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_clean.tcl flow/eco_route.tcl flow/extract.tcl \
+$(BUILD)/eco_clean.key: $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_clean.tcl flow/eco_route.tcl flow/eco_round.tcl flow/extract.tcl \
 		$(FLOW_BLOCK_DIR)/tree_balance.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(key)
 
@@ -147,7 +147,7 @@ $(BUILD)/eco_clean.odb: $(BUILD)/eco_clean.key
 eco_clean: $(BUILD)/eco_clean.odb
 
 # hold on the cleanup's extraction, repaired and routed again
-$(BUILD)/eco_hold.key: $(BUILD)/eco_clean.odb $(BUILD)/eco_clean.spef flow/eco_hold.tcl flow/eco_route.tcl flow/extract.tcl \
+$(BUILD)/eco_hold.key: $(BUILD)/eco_clean.odb $(BUILD)/eco_clean.spef flow/eco_hold.tcl flow/eco_route.tcl flow/eco_round.tcl flow/extract.tcl \
 		$(FLOW_LIB) $(SDC) FORCE
 	$(key)
 

@@ -401,6 +401,19 @@ had put a BUFx6f at the driver of a row select net whose ten loads spread over 5
 of slew through 68 ps of wire, and 19 of the 20 failing endpoints ran through it. The moved cells are legalized
 with the new ones, and their nets are routed again like the rest.
 
+Each round also holds the registers on port paths to the port skew window. In capture mode ``rst_n`` and
+``aresetn`` reach every register that they reset through the synchronizers' bypass, so 2,015 ``clk`` registers count
+as port registers, and each must lie within 5% of the period (58.8 ps) of their mean clock arrival at SS and at FF.
+In run ``2026-12-27-tap-crossings`` the tree itself put three registers of one leaf 63.1 ps after that mean, which
+the routed repair, judging only the registers that it delays, did not see. The stage traces the port registers from
+every input but the clocks and the two test controls and back from every output, with constant test controls traced
+through, and measures them against the window less 10 ps. A late register moves to the leaf within 40 um whose
+latest register leaves it inside that, the latest such leaf, if its data pins have the setup slack for the earlier
+clock. An early one gets as many BUFx12 of its own as bring it inside (25 ps each), if its output has the setup
+slack. Their clock nets are routed again with the rest. ``aclk`` is not mended, since its window is twice as wide
+(117.6 ps) and its port registers lay at most 61.8 ps from their mean in run ``2026-12-26-slew-clean``. After the last round the stage fails if a port register lies
+more than 56.8 ps from the mean.
+
 When the router stops on a pin without access point (DRT-1231), the stage writes the pin and its round to
 ``eco_clean_no_access.txt`` in the build folder and stops. The Makefile then runs it again in a new session, at most
 eight times, and that session destroys the wires of the pin's net before the round's first route. The routed repair

@@ -1,6 +1,7 @@
 source $::env(FLOW_SETUP)
 source flow/lib.tcl
 source flow/eco_route.tcl
+source flow/eco_round.tcl
 source $::env(FLOW_BLOCK_DIR)/tree_balance.tcl
 
 load_stage eco
@@ -245,6 +246,237 @@ proc mend_slow_wires {wires prefix} {
   return $cells
 }
 
+# port registers against the port skew window
+# In capture mode rst_n and aresetn reach every register that they reset through the synchronizers' bypass, so
+# sign-off counts all of those as port registers and holds each to 5% of the period around their mean clock
+# arrival, at both corners. In run 2026-12-27-tap-crossings the tree itself put three registers of one leaf 63.1 ps
+# after that mean, against 58.8 ps, where the routed repair judges only the registers that it delays. So each round
+# measures every clk register on a port path, as capture mode traces them, against the window less
+# port_skew_margin_ps. A late one moves to a leaf within reach whose registers arrive early enough, and an
+# early one gets tree buffers of its own. Only clk is mended, since the window of aclk is twice as wide and its port
+# registers lay at most 61.8 ps from their mean in run 2026-12-26-slew-clean, against 117.6 ps.
+set port_skew_margin_ps 10.0
+set port_skew_check_ps 2.0
+set port_leaf_distance_um 40.0
+set port_buffer_delay_ps 25.0
+
+# clock pins of the clk registers on port paths, with capture mode's scan_mode and scan_en held
+proc port_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk aclk tck scan_en scan_mode}} {
+      lappend inputs $port
+    }
+  }
+  set points [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs all] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs all]]
+  set registers {}
+  foreach point $points {
+    if {[llength [get_ports -quiet [get_full_name $point]]]} continue
+    set cell [get_cells -of_objects $point]
+    dict set registers [get_full_name $cell] $cell
+  }
+  set pins {}
+  dict for {name cell} $registers {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# {pin {corner offset}} of each port register from the mean of all of them, and the window, for clk
+proc port_offsets {pins} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set times {}
+  foreach pin $pins {
+    if {![dict exists $latencies $pin]} continue
+    dict for {corner time} [dict get $latencies $pin] {
+      dict set times $pin $corner [sta::time_sta_ui $time]
+    }
+  }
+  set means {}
+  foreach corner {slow fast} {
+    set values {}
+    dict for {pin corners} $times {
+      lappend values [dict get $corners $corner]
+    }
+    dict set means $corner [mean $values]
+  }
+  set offsets {}
+  dict for {pin corners} $times {
+    dict for {corner time} $corners {
+      dict set offsets $pin $corner [expr {$time - [dict get $means $corner]}]
+    }
+  }
+  set window [expr {max(0.05 * [get_property [get_clocks clk] period], 30.0)}]
+  return [list $offsets $window [dict size $times]]
+}
+
+# the worst offset from the mean over both corners, with its sign
+proc worst_offset {corners} {
+  set worst 0.0
+  dict for {corner offset} $corners {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# The mends, as a dict {pin {kind value}}: kind is move (to the leaf net given) or delay (that many buffers on a net
+# of its own). A late register moves to the latest leaf within reach that leaves it inside the window less the
+# margin, so that its input paths lose as little setup as possible, and only if its data pins have that much setup
+# slack. An early one is delayed only as far as its output's setup slack allows.
+proc port_skew_mends {pins} {
+  global port_skew_margin_ps port_leaf_distance_um port_buffer_delay_ps clock_buffer
+  lassign [port_offsets $pins] offsets window count
+  set limit [expr {$window - $port_skew_margin_ps}]
+  set outside {}
+  dict for {pin corners} $offsets {
+    if {abs([worst_offset $corners]) > $limit} {
+      dict set outside $pin [worst_offset $corners]
+    }
+  }
+  puts [format "eco_clean: %d port registers on clk, %d outside %.1f ps of their mean" $count [dict size $outside] $limit]
+  if {![dict size $outside]} {
+    return {}
+  }
+
+  # leaf nets of the tree, with their registers' mean offset at each corner and their driver's place
+  set block [ord::get_db_block]
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne $clock_buffer} continue
+    set net [[$inst findITerm Y] getNet]
+    set arrivals {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {![dict exists $latencies $pin]} continue
+      dict for {corner time} [dict get $latencies $pin] {
+        dict lappend arrivals $corner [sta::time_sta_ui $time]
+      }
+    }
+    if {![dict size $arrivals]} continue
+    dict set leaves [$net getName] [list $net [pin_location [$inst findITerm Y]] $arrivals]
+  }
+
+  set mends {}
+  dict for {pin offset} $outside {
+    set iterm [sta::sta_to_db_pin $pin]
+    set own_net [$iterm getNet]
+    if {$offset < 0} {
+      set count [expr {max(1, int(ceil((-$offset - $limit + 5.0) / $port_buffer_delay_ps)))}]
+      set output_slack inf
+      foreach output_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $output_pin direction] eq "output"} {
+          set output_slack [expr {min($output_slack, [get_property $output_pin slack_max])}]
+        }
+      }
+      if {$output_slack < $count * $port_buffer_delay_ps + 5.0} {
+        puts [format "eco_clean: %s %.1f ps before the mean keeps its clock, since its output has %.1f ps of setup" \
+          [get_full_name $pin] [expr {-$offset}] $output_slack]
+        continue
+      }
+      dict set mends $pin [list delay $count]
+      puts [format "eco_clean: %s %.1f ps before the mean gets %d tree buffers of its own" [get_full_name $pin] \
+        [expr {-$offset}] $count]
+      continue
+    }
+    # the register's own latency against its leaf's, to place it on another leaf
+    set own_times [dict get $latencies $pin]
+    lassign [pin_location $iterm] x y
+    set best ""
+    set best_key ""
+    dict for {name leaf} $leaves {
+      lassign $leaf net location arrivals
+      if {$net eq $own_net} continue
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$distance > [ord::microns_to_dbu $port_leaf_distance_um]} continue
+      # the leaf's latest register, at each corner, measured from the port registers' mean
+      set fits 1
+      set shift 0.0
+      foreach corner {slow fast} {
+        set leaf_latest [tcl::mathfunc::max {*}[dict get $arrivals $corner]]
+        set own [sta::time_sta_ui [dict get $own_times $corner]]
+        set moved_offset [expr {[dict get $offsets $pin $corner] - ($own - $leaf_latest)}]
+        if {abs($moved_offset) > $limit - 5.0} {
+          set fits 0
+        }
+        set shift [expr {max($shift, $own - $leaf_latest)}]
+      }
+      if {!$fits} continue
+      set key [list $shift $distance]
+      if {$best eq "" || $shift < [lindex $best_key 0] || ($shift == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
+        set best $net
+        set best_key $key
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco_clean: %s %.1f ps after the mean has no leaf within %.0f um to move to" [get_full_name $pin] \
+        $offset $port_leaf_distance_um]
+      continue
+    }
+    set setup inf
+    foreach data_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $data_pin direction] ne "input" || [get_property $data_pin lib_pin_name] eq "CLK"} continue
+      set setup [expr {min($setup, [get_property $data_pin slack_max])}]
+    }
+    lassign $best_key shift distance
+    if {$setup < $shift + 5.0} {
+      puts [format "eco_clean: %s %.1f ps after the mean keeps its leaf, since its data pins have %.1f ps of setup" \
+        [get_full_name $pin] $offset $setup]
+      continue
+    }
+    dict set mends $pin [list move $best]
+    puts [format "eco_clean: %s %.1f ps after the mean moves to %s, %.1f ps earlier and %.1f um away" \
+      [get_full_name $pin] $offset [$best getName] $shift [ord::dbu_to_microns $distance]]
+  }
+  return $mends
+}
+
+# The mends of port_skew_mends, made; returns the new cells and the nets whose pins changed.
+proc mend_port_skew {mends prefix} {
+  global clock_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $clock_buffer]
+  set cells {}
+  set nets {}
+  set count 0
+  dict for {pin mend} $mends {
+    lassign $mend kind value
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend nets [$iterm getNet]
+    if {$kind eq "move"} {
+      $iterm disconnect
+      $iterm connect $value
+      lappend nets $value
+      continue
+    }
+    # insert_buffer with a single load pin legalizes the new buffer at once, and that crashed (in
+    # Opendp::pointOffMacro) in a trial on the tree database of run 2026-12-27-trst-bits, before any detailed
+    # placement of the session, so the buffer is made in the database and legalized with the round's other cells.
+    lassign [pin_location $iterm] x y
+    for {set index 0} {$index < $value} {incr index} {
+      set old_net [$iterm getNet]
+      set inst [odb::dbInst_create $block $master ${prefix}_$count]
+      set net [odb::dbNet_create $block ${prefix}_net_$count]
+      $net setSigType [$old_net getSigType]
+      $iterm disconnect
+      $iterm connect $net
+      [$inst findITerm A] connect $old_net
+      [$inst findITerm Y] connect $net
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend cells [$inst getName]
+      incr count
+    }
+  }
+  return [list $cells $nets]
+}
+
 # nets of the violations that the routed repair's last route left
 # In run 2026-12-26-rtl-repairs each round of the routed repair ended with the same 261 violations, most between a
 # net of the round and an untouched net. With the wires of both destroyed, the router cleared them in 27 minutes.
@@ -286,29 +518,20 @@ proc violation_nets {report_file} {
 # those of the violations. The global route's incremental end removes the wires of the nets that the edits
 # touched (seen in a trial on the routed repair's database of run 2026-12-27-tap-crossings), so the count of
 # destroyed wires below holds only nets that it left.
-proc clean_round {round slow extra_nets wires} {
-  global reports route_end_iteration
+proc clean_round {round slow extra_nets wires skew} {
+  global reports
   set block [ord::get_db_block]
   # the nets whose pins change, taken before the buffers move their loads
   set changed_nets [concat $extra_nets [lmap net [dict values $slow] { sta::sta_to_db_net $net }]]
   global_route -start_incremental
   set moved [mend_slow_wires $wires eco_clean_drive_${round}]
-  set new_insts [concat [split_slow_nets $slow eco_clean_${round}] $moved]
-  puts "eco_clean: round $round, [expr {[llength $new_insts] - [llength $moved]}] slew buffers"
+  lassign [mend_port_skew $skew eco_clean_port_${round}] port_cells port_nets
+  lappend changed_nets {*}$port_nets
+  set slew_buffers [split_slow_nets $slow eco_clean_${round}]
+  set new_insts [concat $slew_buffers $moved $port_cells]
+  puts "eco_clean: round $round, [llength $slew_buffers] slew buffers, [dict size $skew] port registers mended"
 
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts [$inst getName]] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  set_padding
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_only $new_insts
   global_route -end_incremental -congestion_report_file $reports/eco_clean_congestion_$round.rpt
 
   foreach name $new_insts {
@@ -326,42 +549,11 @@ proc clean_round {round slow extra_nets wires} {
   }
   puts "eco_clean: round $round, wires of $destroyed nets destroyed"
 
-  set drc_report $reports/eco_clean_drc_$round.rpt
-  route_eco_with_antenna_repair eco_clean $round [list -droute_end_iter $route_end_iteration -output_drc $drc_report \
-    -drc_report_iter_step 5 -verbose 1] $reports/eco_clean_antennas_$round.rpt
-  set left 0
-  set report [open $drc_report]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr left
-    }
-  }
-  close $report
-  puts "eco_clean: round $round, $left violations left"
-  if {$left} {
-    error "eco_clean: $left router violations left"
-  }
-  global_connect
-  check_supplies
-}
-
-# The copy is extracted by a process of its own, since extraction rewrites the wires in memory (see the routed
-# repair), and its parasitics are read back.
-proc extract_copy {} {
-  global build
-  set ::env(EXTRACT_DB) $build/eco_clean_extract.odb
-  set ::env(EXTRACT_SPEF) $build/eco_clean.spef
-  write_db $::env(EXTRACT_DB)
-  file delete $::env(EXTRACT_SPEF)
-  exec openroad -no_init -threads [ord::thread_count] -exit flow/extract.tcl >& $build/eco_clean_extract.log
-  file delete $::env(EXTRACT_DB)
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(EXTRACT_SPEF)
-  }
-  read_constraints_on_tree
+  route_round eco_clean $round
 }
 
 set extra_nets [violation_nets $reports/eco_drc_third.rpt]
+set port_pins [port_clock_pins]
 set max_rounds 3
 for {set round 1} {1} {incr round} {
   if {$round == 1} {
@@ -378,7 +570,8 @@ for {set round 1} {1} {incr round} {
       dict set wires $name $mend
     }
   }
-  if {$round > 1 && ![dict size $slow] && ![dict size $wires]} break
+  set skew [port_skew_mends $port_pins]
+  if {$round > 1 && ![dict size $slow] && ![dict size $wires] && ![dict size $skew]} break
   if {$round > $max_rounds} {
     if {[dict size $slow]} {
       save_stage eco_clean_failed
@@ -387,10 +580,29 @@ for {set round 1} {1} {incr round} {
     puts "eco_clean: [dict size $wires] slow wires on failing paths left after $max_rounds rounds"
     break
   }
-  clean_round $round $slow $extra_nets $wires
+  clean_round $round $slow $extra_nets $wires $skew
   set extra_nets {}
-  extract_copy
+  extract_round_copy eco_clean
+  read_constraints_on_tree
 }
+
+# port skew at the end
+lassign [port_offsets $port_pins] offsets window count
+set worst 0.0
+set worst_pin ""
+dict for {pin corners} $offsets {
+  if {abs([worst_offset $corners]) > abs($worst)} {
+    set worst [worst_offset $corners]
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "eco_clean: worst port register on clk %s, %.1f ps from the mean of %d, window %.1f ps" $worst_pin \
+  $worst $count $window]
+if {abs($worst) > $window - $port_skew_check_ps} {
+  save_stage eco_clean_failed
+  error "eco_clean: port register $worst_pin [format %.1f $worst] ps from the mean (database eco_clean_failed)"
+}
+
 report_stage eco_clean
 puts "eco_clean: no net over $slew_check_ps ps of slew"
 save_stage eco_clean

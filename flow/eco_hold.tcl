@@ -1,6 +1,7 @@
 source $::env(FLOW_SETUP)
 source flow/lib.tcl
 source flow/eco_route.tcl
+source flow/eco_round.tcl
 
 # Hold on the cleanup's extraction
 # The cleanup stage's slew buffers and mends make paths faster, and it repairs no hold. In run
@@ -33,7 +34,7 @@ proc hold_wns_ps {} {
 
 # One round: hold buffers on the current parasitics, only new and resized cells legalized, their nets routed again.
 proc hold_round {round} {
-  global reports route_end_iteration eco_hold_margin_ps repair_max_utilization
+  global reports eco_hold_margin_ps repair_max_utilization
   set block [ord::get_db_block]
   set before [cell_states]
   global_route -start_incremental
@@ -48,19 +49,7 @@ proc hold_round {round} {
   set removed [llength [lmap name [dict keys $before] { if {[dict exists $after $name]} continue; set name }]]
   puts "eco_hold: round $round, [llength $changed] new or resized cells, $removed removed"
 
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed [$inst getName]] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  set_padding
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_only $changed
   global_route -end_incremental -congestion_report_file $reports/eco_hold_congestion_$round.rpt
 
   # the incremental end removes the wires of the nets that the edits touched; any left are destroyed here
@@ -76,40 +65,7 @@ proc hold_round {round} {
   }
   puts "eco_hold: round $round, wires of $destroyed nets destroyed"
 
-  set drc_report $reports/eco_hold_drc_$round.rpt
-  route_eco_with_antenna_repair eco_hold $round [list -droute_end_iter $route_end_iteration -output_drc $drc_report \
-    -drc_report_iter_step 5 -verbose 1] $reports/eco_hold_antennas_$round.rpt
-  set left 0
-  set channel [open $drc_report]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr left
-    }
-  }
-  close $channel
-  puts "eco_hold: round $round, $left violations left"
-  if {$left} {
-    error "eco_hold: $left router violations left"
-  }
-  global_connect
-  check_supplies
-}
-
-# extracted on a copy by a process of its own, as in the routed repair. The hold buffers leave the clock tree as it
-# is, so the port budgets stand and the constraints are not read again; the reset ports' reference-pin delays of
-# constrain_reset_hold could not be set twice (the first form of this stage stopped there in run
-# 2026-12-27-tap-crossings).
-proc extract_copy {} {
-  global build
-  set ::env(EXTRACT_DB) $build/eco_hold_extract.odb
-  set ::env(EXTRACT_SPEF) $build/eco_hold.spef
-  write_db $::env(EXTRACT_DB)
-  file delete $::env(EXTRACT_SPEF)
-  exec openroad -no_init -threads [ord::thread_count] -exit flow/extract.tcl >& $build/eco_hold_extract.log
-  file delete $::env(EXTRACT_DB)
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(EXTRACT_SPEF)
-  }
+  route_round eco_hold $round
 }
 
 set max_rounds 2
@@ -122,7 +78,10 @@ for {set round 1} {1} {incr round} {
     error "eco_hold: hold still missed after $max_rounds rounds (database eco_hold_failed)"
   }
   hold_round $round
-  extract_copy
+  # The hold buffers leave the clock tree as it is, so the port budgets stand and the constraints are not read
+  # again. The reset ports' reference-pin delays of constrain_reset_hold could not be set twice (the first form of
+  # this stage stopped there in run 2026-12-27-tap-crossings).
+  extract_round_copy eco_hold
 }
 report_stage eco_hold
 save_stage eco_hold

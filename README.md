@@ -65,7 +65,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 | `make place` | synthesis, floorplan, placement and timing repair |
 | `make signoff` | the whole flow to GDS from a clean checkout, then the full sign-off run (`SIGNOFF_FLAGS`, default `--record`; a release run sets `--release`, which judges the figures against `runs/signoff.csv` instead) and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation, the hand-off views and their check) |
 | `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (a threshold voltage swap on failing paths, clock tree balance scored on the nearly failing paths, slew, load and hold repair on extracted parasitics, buffers at the drivers of nets still over the slew limit, split clock leaves, useful skew that delays the clock of failing capture registers off the port paths, a second slew and hold round on the first round's extraction, a third round with strong buffers at the drivers of slow nets on failing paths, useful skew down to 10 ps of slack, sizing, pin swaps and hold repair, each round routing only the changed nets and each extraction made on a copy of the database by a process of its own, then the swap again, and last an SLVT swap of the registers on paths within 10 ps of failing), which stage `eco_clean` follows; and a whole run that finishes from the routed design instead |
-| `make eco_clean` | the cleanup after the routed repair, on the routed repair's extraction: every net over 0.85 of the 320 ps slew limit gets a strong buffer at its driver, after a buffer for each group of loads within 40 um where it has more than eight; each round also mends slow wires on the paths within 5 ps of failing: where a load pin on such a path reads over 120 ps, a buffer that alone loads its input net moves to the centre of its loads if they spread wider than the move, and another driver that is not a strong buffer gets a BUFx6f beside it; only the new and moved cells are legalized, and their nets are routed again with the nets of the router violations that the routed repair's last route left, their wires destroyed; each round is extracted by a process of its own, further rounds (three at most) take the nets still over 0.9 of the limit and the slow wires left, and the stage fails on any router violation or slow net left; stage `eco_hold` follows it. A route that stops on a pin without access point makes this stage and `make eco` stop and run again in a new session (at most eight times), which destroys the wires of the pin's net before that round's route |
+| `make eco_clean` | the cleanup after the routed repair, on the routed repair's extraction: every net over 0.85 of the 320 ps slew limit gets a strong buffer at its driver, after a buffer for each group of loads within 40 um where it has more than eight; each round also mends slow wires on the paths within 5 ps of failing: where a load pin on such a path reads over 120 ps, a buffer that alone loads its input net moves to the centre of its loads if they spread wider than the move, and another driver that is not a strong buffer gets a BUFx6f beside it; each round also holds the `clk` registers on port paths, as capture mode traces them, to the port skew window less 10 ps, moving a late one to a nearby earlier leaf and giving an early one tree buffers of its own, where setup allows; only the new and moved cells are legalized, and their nets are routed again with the nets of the router violations that the routed repair's last route left, their wires destroyed; each round is extracted by a process of its own, further rounds (three at most) take the nets still over 0.9 of the limit and the slow wires left, and the stage fails on any router violation or slow net left, or on a port register more than 56.8 ps from the mean; stage `eco_hold` follows it. A route that stops on a pin without access point makes this stage and `make eco` stop and run again in a new session (at most eight times), which destroys the wires of the pin's net before that round's route |
 | `make eco_hold` | hold repair after the cleanup, on its extraction, with the routed repair's margin and reset port constraints: only the new and resized cells are legalized and their nets routed again, a second round works on the first one's extraction, and the stage fails if hold is still missed; like the cleanup it runs again in a new session after a pin without access point; the finish stage starts from it |
 | `make views` | the hand-off views in `build/nhr/views/`: GDS, LEF abstract, netlist, SPEF and Liberty at SS and FF (one Liberty session a corner), an SDC for each mode that reads on its own, the scan-chain definition, the BIST note and a `MANIFEST` with the commit, the run name (`RUN=`), and the size and sha256 of each file. The SDC is written from `constraints/` with the port delays as numbers, each `-max` delay holding the SS clock arrival and each `-min` delay the FF one, for setup at SS and hold at FF |
 | `make check-views` | reads each view back in a session of its own: the LEF against the die outline, pin sides and order, supply straps and obstructions, each Liberty in OpenSTA and Yosys against the netlist's ports, and each SDC alone with the netlist, the kit's Liberty and the SPEF (no unmatched object, no unconstrained endpoint, setup at SS and hold at FF within 1 ps of the sign-off's figures); then the bad views in `tests/cases/` must fail |
