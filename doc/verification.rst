@@ -458,7 +458,10 @@ Cases from the second review
 Not covered
 -----------
 
-Metastability at reset assertion is not visible in RTL simulation (case 4 above). A macro fault
+Metastability at reset assertion is not visible in RTL simulation (case 4 above). For the same reason the
+run control's registers never take different decisions in ``make tap-sim`` when ``trst_n`` changes the request bits
+in a cycle in which the core reads them. On the RTL before the mend of finding IM-25 (Design review) only the check
+of the bits themselves failed there, and the outcome checks passed. A macro fault
 is produced only through ``BIST_CTRL.inject``, which flips the comparison of one row, so the fail
 path of each comparator other than those of macros 4 and 12 is not exercised.
 
