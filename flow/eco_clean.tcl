@@ -130,21 +130,20 @@ proc split_slow_nets {nets prefix} {
 # put at the driver of a net with a load pin over 150 ps of slew: it drove ten BUFx2 spread from 141 to 88 um in x
 # through 68 ps of wire, and the farthest read 212 ps of slew. On the last, swp_data[28], an AO221x2 drove 83 um of
 # wire to a wire buffer at 135 ps of slew. So on each path under setup_margin_ps, a net whose load pin on the path
-# reads more than failing_slew_ps is mended: a buffer that drives it and is the only load of its own input net
-# moves to the centre of the net's loads, if that is at least buffer_move_min_um away and the loads spread over a
-# box whose half perimeter is at least the move, and any other driver that is not already a strong buffer gets a
-# strong SLVT buffer beside it. Loads bunched far from their buffer stay behind it: in the first form of this
-# rule, without the spread, the second round of a trial on that database moved a BUFx6f that the first round had
-# put beside an OA222x2 to its three loads 39 um away, leaving the OA222x2 to drive the wire again.
+# reads more than failing_slew_ps is mended. A strong buffer that drives loads at least far_loads_um away, spread
+# over a box whose half perimeter is at least that distance, gets a second strong SLVT buffer at the centre of the
+# loads. Any other driver that is not already a strong buffer gets a strong SLVT buffer beside it.
+# No cell moves. In the first run of this stage on the routed repair of run 2026-12-27-trst-bits, a buffer that
+# alone loaded its input net moved to the centre of its loads, and its input net's driver then drove the long
+# wire instead: _128705_ moved 47 um, its input net read 265.7 ps, and seq_mask[0] fell from +0.6 to -187.0 ps.
 set setup_margin_ps 5.0
 set failing_slew_ps 120.0
-set buffer_move_min_um 10.0
+set far_loads_um 10.0
 set setup_buffer BUFx6f_ASAP7_75t_SL
 
-# the mends, as a dict {net name {kind cell target net}}: kind is move (a buffer to the centre of its loads) or drive
+# the mends, as a dict {net name {cell location net}}: a strong buffer at location on the net
 proc slow_wires {slack_limit} {
-  global failing_slew_ps buffer_move_min_um clock_buffer
-  set block [ord::get_db_block]
+  global failing_slew_ps far_loads_um clock_buffer
   set wires {}
   set paths 0
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $slack_limit] {
@@ -172,15 +171,10 @@ proc slow_wires {slack_limit} {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
       if {$master eq $clock_buffer} continue
-      set input_net NULL
-      set input_loads 0
-      if {[regexp {^BUF} $master]} {
-        set input_net [[$inst findITerm A] getNet]
-        if {$input_net ne "NULL"} {
-          set input_loads [llength [lsearch -all -inline -not [lmap iterm [$input_net getITerms] { $iterm isOutputSignal }] 1]]
-        }
-      }
-      if {$input_loads == 1} {
+      set slew [get_property $pin slew_max]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {[regexp {^BUFx(5|6f|12f|12|16f|24)_} $master]} {
         set x 0
         set y 0
         foreach iterm $loads {
@@ -188,60 +182,48 @@ proc slow_wires {slack_limit} {
           incr x $load_x
           incr y $load_y
         }
-        set target [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+        set centre [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
         lassign [pin_location $driver] driver_x driver_y
-        set distance [expr {abs($driver_x - [lindex $target 0]) + abs($driver_y - [lindex $target 1])}]
+        set distance [expr {abs($driver_x - [lindex $centre 0]) + abs($driver_y - [lindex $centre 1])}]
         set xs [lmap iterm $loads { lindex [pin_location $iterm] 0 }]
         set ys [lmap iterm $loads { lindex [pin_location $iterm] 1 }]
         set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
           [tcl::mathfunc::min {*}$ys]}]
-        if {$distance >= [ord::microns_to_dbu $buffer_move_min_um] && $spread >= $distance} {
-          dict set wires [$net getName] [list move [$inst getName] $target $sta_net]
-          puts [format "eco_clean: %s at %.1f ps on %s (%.1f ps): %s moves %.1f um to the centre of %d loads" \
-            [$net getName] [get_property $pin slew_max] [get_full_name [get_property $path endpoint]] \
-            [get_property $path slack] [$inst getName] [ord::dbu_to_microns $distance] [llength $loads]]
+        if {$distance < [ord::microns_to_dbu $far_loads_um] || $spread < $distance} {
+          puts [format "eco_clean: %s at %.1f ps on %s is driven by %s, %s, left as it is" [$net getName] $slew \
+            $endpoint [$inst getName] $master]
           continue
         }
-      }
-      if {[regexp {^BUFx(6f|12f|12|16f|24)_} $master]} {
-        puts [format "eco_clean: %s at %.1f ps on %s is driven by %s, %s, left as it is" [$net getName] \
-          [get_property $pin slew_max] [get_full_name [get_property $path endpoint]] [$inst getName] $master]
+        dict set wires [$net getName] [list [$inst getName] $centre $sta_net]
+        puts [format "eco_clean: %s at %.1f ps on %s (%.1f ps): a strong buffer at the centre of %d loads, %.1f um from %s" \
+          [$net getName] $slew $endpoint $slack [llength $loads] [ord::dbu_to_microns $distance] [$inst getName]]
         continue
       }
-      dict set wires [$net getName] [list drive [$inst getName] [pin_location $driver] $sta_net]
-      puts [format "eco_clean: %s at %.1f ps on %s (%.1f ps): a strong buffer beside %s" [$net getName] \
-        [get_property $pin slew_max] [get_full_name [get_property $path endpoint]] [get_property $path slack] \
-        [$inst getName]]
+      dict set wires [$net getName] [list [$inst getName] [pin_location $driver] $sta_net]
+      puts [format "eco_clean: %s at %.1f ps on %s (%.1f ps): a strong buffer beside %s" [$net getName] $slew $endpoint \
+        $slack [$inst getName]]
     }
   }
   puts "eco_clean: [dict size $wires] slow wires on $paths paths under $slack_limit ps"
   return $wires
 }
 
-# The mends of slow_wires, made; returns the names of the moved and the new cells.
+# The mends of slow_wires, made; returns the names of the new cells.
 proc mend_slow_wires {wires prefix} {
   global setup_buffer
-  set block [ord::get_db_block]
   set cells {}
   set count 0
   dict for {name mend} $wires {
-    lassign $mend kind cell target net
-    if {$kind eq "move"} {
-      set inst [$block findInst $cell]
-      $inst setLocation {*}$target
-      $inst setPlacementStatus PLACED
-      lappend cells $cell
-    } else {
-      # insert_buffer appends a number to the name that it is given, so the cell is taken from what it returns
-      set buffer [insert_buffer -net $net -buffer_cell $setup_buffer -buffer_name ${prefix}_$count \
-        -location [list [ord::dbu_to_microns [lindex $target 0]] [ord::dbu_to_microns [lindex $target 1]]]]
-      set new_inst [sta::sta_to_db_inst $buffer]
-      if {$new_inst eq "NULL" || [[$new_inst getMaster] getName] ne $setup_buffer} {
-        error "eco_clean: no $setup_buffer returned by insert_buffer on $name"
-      }
-      lappend cells [$new_inst getName]
-      incr count
+    lassign $mend cell location net
+    # insert_buffer appends a number to the name that it is given, so the cell is taken from what it returns
+    set buffer [insert_buffer -net $net -buffer_cell $setup_buffer -buffer_name ${prefix}_$count \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]]
+    set new_inst [sta::sta_to_db_inst $buffer]
+    if {$new_inst eq "NULL" || [[$new_inst getMaster] getName] ne $setup_buffer} {
+      error "eco_clean: no $setup_buffer returned by insert_buffer on $name"
     }
+    lappend cells [$new_inst getName]
+    incr count
   }
   return $cells
 }
@@ -513,7 +495,7 @@ proc violation_nets {report_file} {
   return $nets
 }
 
-# One round: the slow nets get their buffers and the slow wires their mends, only the new and moved cells are
+# One round: the slow nets get their buffers, the slow wires and port registers their mends, only the new cells are
 # legalized (a moved neighbour would lose its routed pins), and the nets whose pins changed are routed again with
 # those of the violations. The global route's incremental end removes the wires of the nets that the edits
 # touched (seen in a trial on the routed repair's database of run 2026-12-27-tap-crossings), so the count of
@@ -524,12 +506,13 @@ proc clean_round {round slow extra_nets wires skew} {
   # the nets whose pins change, taken before the buffers move their loads
   set changed_nets [concat $extra_nets [lmap net [dict values $slow] { sta::sta_to_db_net $net }]]
   global_route -start_incremental
-  set moved [mend_slow_wires $wires eco_clean_drive_${round}]
+  set drive_buffers [mend_slow_wires $wires eco_clean_drive_${round}]
   lassign [mend_port_skew $skew eco_clean_port_${round}] port_cells port_nets
   lappend changed_nets {*}$port_nets
   set slew_buffers [split_slow_nets $slow eco_clean_${round}]
-  set new_insts [concat $slew_buffers $moved $port_cells]
-  puts "eco_clean: round $round, [llength $slew_buffers] slew buffers, [dict size $skew] port registers mended"
+  set new_insts [concat $slew_buffers $drive_buffers $port_cells]
+  puts "eco_clean: round $round, [llength $slew_buffers] slew buffers, [llength $drive_buffers] slow wire buffers,\
+    [dict size $skew] port registers mended"
 
   legalize_only $new_insts
   global_route -end_incremental -congestion_report_file $reports/eco_clean_congestion_$round.rpt
@@ -566,7 +549,7 @@ for {set round 1} {1} {incr round} {
   # a net over the slew limit gets the slew repair's buffers instead
   set wires {}
   dict for {name mend} [slow_wires $setup_margin_ps] {
-    if {![dict exists $slow [get_full_name [lindex $mend 3]]]} {
+    if {![dict exists $slow [get_full_name [lindex $mend 2]]]} {
       dict set wires $name $mend
     }
   }
