@@ -238,9 +238,9 @@ The plan was reviewed before any design work, against the requirements alone and
    * - IM-18
      - In capture mode the resets reach 1,895 registers through the synchronizers' bypass and count as port paths, which the functional port test of useful skew does not see. Skew buffers put ``head_entry[44]`` 76.5 ps after the clock's mean against 58.8 (run ``2026-12-25-separate-extraction``).
      - moderate
-     - Useful skew keeps every register inside the port skew window around its clock's mean, less 10 ps, at SS and FF.
+     - Useful skew keeps every register inside the port skew window around its clock's mean, less 10 ps, at SS and FF. The tree itself later put three port registers of one leaf 63.1 ps after the mean of the port registers (run ``2026-12-27-tap-crossings``), so stage ``eco_clean`` measures every ``clk`` port register that capture mode traces against that mean, moves a late one to an earlier leaf or delays an early one, and fails beyond 56.8 ps.
      - Port skew at sign-off.
-     - 48.9 ps at worst in capture mode (run ``2026-12-25-whole-signoff``)
+     - 48.9 ps at worst in capture mode (run ``2026-12-25-whole-signoff``), 63.1 ps in run ``2026-12-27-tap-crossings``; the mend in ``eco_clean`` has not yet reached a sign-off
    * - IM-19
      - Built with 1,024 objects, the object bound compared in 10 bits wrapped to 0, so a walk stopped at every link as a list error, a ``WALK`` mark and every recursive update naming a valid object were dropped or refused, and a relink left its neighbours' links unwritten.
      - serious
@@ -270,16 +270,16 @@ The plan was reviewed before any design work, against the requirements alone and
      - serious
      - ``done`` and the results cross as one report word, written two cycles after each change of ``done``. The core flips a toggle with each word and writes the next one only after the TAP has loaded the word and returned the toggle, so a change made while ``tck`` is stopped reaches the TAP when it runs again. A core reset and a TAP reset send the word again.
      - Bench run ``bist``, which reads the TAP after runs started over AXI4-Lite and from the TAP with ``tck`` stopped, two runs among them. ``make tap-sim``, with run ends, starts and core resets around the capture edge and runs with ``tck`` stopped.
-     - passes on the RTL (commit ``7b0f58e``); the layout of run ``2026-12-27-tap-crossings`` is not finished
+     - passes on the RTL (commit ``7b0f58e``); the layout of run ``2026-12-27-tap-crossings`` ended in SIGNOFF FAIL on IR drop and port skew, and no layout of the current RTL is finished
    * - IM-24
      - An Update-DR of ``BIST_CTRL`` with start and abort set flipped two request toggles, which crossed on separate flip-flops. Arriving on different ``clk`` edges, the abort came first and a run started in the next cycle, or the start came first and the abort ended it, with the results lost and the tracker disabled.
      - serious
      - A request is one toggle, and the start and abort bits stay in TAP registers until the next Update-DR. The core reads both in the cycle in which it sees the toggle change.
      - ``make tap-sim``, with the toggle and the bits reaching the core 1.1 ns apart in both orders, at eight phases.
-     - passes on the RTL (commit ``7b0f58e``); the layout of run ``2026-12-27-tap-crossings`` is not finished
+     - passes on the RTL (commit ``7b0f58e``); the layout of run ``2026-12-27-tap-crossings`` ended in SIGNOFF FAIL on IR drop and port skew, and no layout of the current RTL is finished
    * - IM-25
      - ``trst_n`` cleared the held start and abort bits in the TAP's asynchronous reset, while the core reads both without a synchronizer in the cycle in which it sees the request toggle change. A ``trst_n`` that fell near that ``clk`` edge changed them as the run control sampled them, so ``state``, ``running``, ``owner_tap``, ``done`` and ``pass`` could take different decisions, and an abort could leave ``state`` idle with ``running`` set.
      - serious
      - The start and abort bits have no reset and change only at an Update-DR of ``BIST_CTRL``, so they are settled whenever ``trst_n`` falls. ``trst_n`` still clears the toggle, which crosses through the synchronizer.
      - ``make tap-sim``, with ``trst_n`` falling at five offsets in each ``clk`` cycle of 40 TAP starts' and 40 TAP aborts' way into the core, and a check that the bits never change in a cycle in which the core reads them.
-     - passes on the RTL (commit ``3feab0a``), 20 errors on the RTL before it
+     - passes on the RTL (commit ``3feab0a``), 20 errors on the RTL before it; no layout of this RTL is finished

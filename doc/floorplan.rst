@@ -394,12 +394,17 @@ again, with antenna repair as in the routing stage. A copy is extracted by a pro
 three at most, take every net still over 0.9 of the limit (288 ps).
 
 Each round also mends slow wires on the paths within 5 ps of failing. A net whose load pin on such a path reads more
-than 120 ps of slew is mended in one of two ways. A buffer that drives it and is the only load of its own input net
-moves to the centre of the net's loads, if that lies 10 um or more away. Any other driver that is not already a
-strong buffer gets a BUFx6f (SLVT) beside it. In run ``2026-12-27-tap-crossings`` the routed repair's third round
-had put a BUFx6f at the driver of a row select net whose ten loads spread over 53 um in x. The far loads read 212 ps
-of slew through 68 ps of wire, and 19 of the 20 failing endpoints ran through it. The moved cells are legalized
-with the new ones, and their nets are routed again like the rest.
+than 120 ps of slew gets a BUFx6f (SLVT). Where its driver is already a strong buffer and its loads lie 10 um or more
+away, spread over a box whose half perimeter is at least that distance, the new buffer goes to the centre of the
+loads. Any other driver that is not a strong buffer gets it beside itself. In run ``2026-12-27-tap-crossings`` the
+routed repair's third round had put a BUFx6f at the driver of a row select net whose ten loads spread over 53 um in
+x. The far loads read 212 ps of slew through 68 ps of wire, and 19 of the 20 failing endpoints ran through it. No
+cell moves. A buffer that alone loaded its input net used to move to the centre of its loads, and in run
+``2026-12-27-trst-bits`` the driver of its input net then drove the long wire instead (265.7 ps after a move of
+47 um, with ``seq_mask[0]`` at -187.0 ps after the round). The new cells are legalized with the slew buffers, and
+their nets are routed again like the rest. On the routed repair of run ``2026-12-27-trst-bits`` this rule also made
+the worst path worse, from -37.5 to -136.5 ps after the first round and -311.6 ps after the second, where a new
+buffer at the centre of ten loads read 298.8 ps of slew at them. The stage does not close that layout.
 
 Each round also holds the registers on port paths to the port skew window. In capture mode ``rst_n`` and
 ``aresetn`` reach every register that they reset through the synchronizers' bypass, so 2,015 ``clk`` registers count
@@ -412,7 +417,9 @@ latest register leaves it inside that, the latest such leaf, if its data pins ha
 clock. An early one gets as many BUFx12 of its own as bring it inside (25 ps each), if its output has the setup
 slack. Their clock nets are routed again with the rest. ``aclk`` is not mended, since its window is twice as wide
 (117.6 ps) and its port registers lay at most 61.8 ps from their mean in run ``2026-12-26-slew-clean``. After the last round the stage fails if a port register lies
-more than 56.8 ps from the mean.
+more than 56.8 ps from the mean. The move's plan counts the latest register of the new leaf but not the wire from
+its buffer to the moved register, and in run ``2026-12-27-trst-bits`` a register moved 38.1 um and planned 18.5 ps
+earlier read 67.7 ps after the mean in the next round, against 51.7 ps before.
 
 When the router stops on a pin without access point (DRT-1231), the stage writes the pin and its round to
 ``eco_clean_no_access.txt`` in the build folder and stops. The Makefile then runs it again in a new session, at most

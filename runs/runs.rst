@@ -359,3 +359,11 @@ router's total, and DRC the detailed router's violation count. Area is the cell 
      - 0
      - not run
      - 56% after the global route's repair
+   * - 2026-12-27-trst-bits
+     - whole run of the RTL with the trst_n mend of the TAP request bits and M5 straps at 2.7 um, to the routed repair; stage eco_clean stopped in both attempts, since its slow-wire mends (cells moved, then buffers at the loads' centre) and its port register moves made the worst path worse round by round (-187.0, then -136.5 and -311.6 ps); not finished, not signed off
+     - -37.5 after the routed repair
+     - -2.14
+     - met
+     - 0
+     - 0 after the route, each routed repair round and each cleanup round
+     - 57% after the global route's repair

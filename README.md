@@ -8,17 +8,19 @@ The picture is drawn from the GDS of run `2026-12-26-slew-clean`: trie levels 1 
 
 ## Status
 
-The design at the current commit is **not signed off**. Its RTL mends two faults in the crossings between the TAP and the core: a BIST run that started and ended while `tck` was stopped left `BIST_STATUS` through the TAP showing the run before, so that a failing run after a passing one read as a pass, and an Update-DR of `BIST_CTRL` with start and abort set could start a run. On this RTL the bench, coverage, mutants, `make tap-sim` and `make ci` pass. Run `2026-12-27-tap-crossings` (run record of that name) built its layout through the stages `eco_clean` and `eco_hold` to the finish. Its sign-off ended in `SIGNOFF FAIL`: setup and hold met in all four modes (+1.8 and +8.8 ps), and every other check passed but two. IR drop reads 2.4953% on VDD against 2.4%, in the macro channel between trie levels 5 and 4, whose rows reach the grid through one M5 strap pair. Port skew in capture mode reads 63.1 ps against 58.8 on three registers of one clock tree leaf. Both need a new layout. The own scripts, the views and their check passed on it, but its views are not for hand-off. The grid at the current commit has its M5 straps at half the pitch, after a drop trial on that layout (1.54% against 2.50%) and trial run `2026-12-27-m5-half-pitch`, which took the RTL to global route with no overflow; no layout with this grid has been routed in detail or signed off.
+The design at the current commit is **not signed off**, and no layout of its RTL has been finished. The RTL mends three faults in the crossings between the TAP and the core (Design review, IM-23 to IM-25): a BIST run that started and ended while `tck` was stopped left `BIST_STATUS` through the TAP showing the run before, so that a failing run after a passing one read as a pass; an Update-DR of `BIST_CTRL` with start and abort set could start a run; and `trst_n` cleared the held start and abort bits in the cycle in which the core reads them. On this RTL the bench, coverage, mutants, `make tap-sim` and `make ci` pass.
 
-The last layout that passed every check is that of the RTL at commit `c2c8ff5`, before the mend, which repairs three faults of release 1.0: built with 1,024 objects, no walk, mark, recursive update or relink worked; an object or route window command could be queued ahead of events that were already accepted; and a TAP capture at the end of a passing BIST run could show `done` with `pass` clear. Run `2026-12-26-rtl-repairs` built that layout and run `2026-12-26-slew-clean` took it through the stage `eco_clean` to the finish and a sign-off that ended in `SIGNOFF OPEN`, with every check passed in all four modes and one goal open. The own scripts, the hand-off views and their check passed on it. The picture above and the table below are of that layout unless a row names the current RTL. `signoff/pending` lists the open goal with its figure and cause:
+Run `2026-12-27-trst-bits` (run record of that name) lays out this RTL with the power grid whose M5 straps stand at half the pitch. It reached the routed repair with no router violation, hold met and setup missed by 37.5 ps. The cleanup stage that follows made the worst path worse in both of its attempts (-187.0 ps after the first round of one, -136.5 and -311.6 ps after the first two rounds of the other), with its mends of slow wires and of late port registers, so the run was stopped there, and its stages after the cleanup, its sign-off, the own scripts and the views were not run. The layout of the RTL before the third mend, run `2026-12-27-tap-crossings`, was finished and ended its sign-off in `SIGNOFF FAIL` on IR drop (2.4953% on VDD against 2.4%) and port skew in capture mode (63.1 ps against 58.8), with setup and hold met in all four modes. Its views are not for hand-off.
+
+The last layout that passed every check is that of the RTL at commit `c2c8ff5`, before the mends of the TAP crossings, so the first two of those faults remain in it (the third came with the mend of the second). That RTL repairs three faults of release 1.0: built with 1,024 objects, no walk, mark, recursive update or relink worked; an object or route window command could be queued ahead of events that were already accepted; and a TAP capture at the end of a passing BIST run could show `done` with `pass` clear. Run `2026-12-26-rtl-repairs` built that layout and run `2026-12-26-slew-clean` took it through the stage `eco_clean` to the finish and a sign-off that ended in `SIGNOFF OPEN`, with every check passed in all four modes and one goal open. The own scripts, the hand-off views and their check passed on it. The picture above and the table below are of that layout unless a row names the current RTL. `signoff/pending` lists the open goal with its figure and cause:
 
 - The goal on a full-table change whose recursive routes have dependents and events of their own (change C in Plan, Throughput budget) is missed at 2.066 cycles an object against 2.0 (2.005 at 1,024 objects). The spread and single-list changes meet 2.0.
 
-Release 1.0 is commit `eab1394`, signed off in release run `2026-12-25-release` (run record of that name), and carries the three faults above and the two of the TAP crossings. Neither it nor the layout of run `2026-12-26-slew-clean` was changed by ECO, so no ECO script or patch is kept; each repair goes into a new layout of the RTL.
+Release 1.0 is commit `eab1394`, signed off in release run `2026-12-25-release` (run record of that name), and carries the three faults above and the first two of the TAP crossings. Neither it nor the layout of run `2026-12-26-slew-clean` was changed by ECO, so no ECO script or patch is kept; each repair goes into a new layout of the RTL.
 
 ## Targets and results
 
-Rows name the run that measured them. Run `2026-12-26-slew-clean` measured the layout of the RTL at commit `c2c8ff5` at sign-off, with the own scripts, the views and their check; run `2026-12-26-rtl-repairs` built that layout up to the routed repair. The bench figures are the same on the current RTL (`signoff run --only bench` on commit `6568fbc`).
+Rows name the run that measured them. Run `2026-12-26-slew-clean` measured the layout of the RTL at commit `c2c8ff5` at sign-off, with the own scripts, the views and their check; run `2026-12-26-rtl-repairs` built that layout up to the routed repair. The bench figures are the same on the current RTL (`signoff run --only bench` on commit `3feab0a`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,8 +44,8 @@ Rows name the run that measured them. Run `2026-12-26-slew-clean` measured the l
 | slew, load and port buffers | Liberty and 320 ps limits, a buffer at every port | worst slew 282.5 ps at SS, worst load 19.29 fF at FF against 23.04, every port buffered | `2026-12-26-slew-clean` (sign-off) |
 | IR drop | 3% at 1.25 times the higher workload (2.4% at its own power) | all-macro BIST at 89.9 mW: 2.39% on VDD, so 2.99% at 1.25 times (an estimate, with the macros' power as specified) | `2026-12-26-slew-clean` (sign-off) |
 | coverage | 90% of lines and branches | 98.1% of lines, 96.1% of branches | `2026-12-26-slew-clean` |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 16 of 20 on the current RTL; each survivor in the BIST report logic makes `make tap-sim` fail (26 of 30 and 18 of 20 before the mend) | commit `6568fbc` (`signoff run --only lock,design,bench,mutants,coverage`), `2026-12-26-slew-clean` |
-| sign-off | SIGNOFF PASS in all four modes | **not signed off**: the current RTL's layout ended in SIGNOFF FAIL on IR drop (2.4953% on VDD against 2.4) and capture-mode port skew (63.1 ps against 58.8 on 3 of 2,015 registers), with setup +1.8 ps and hold +8.8 ps in all four modes and the recursive goal open; the layout before the mend ended in SIGNOFF OPEN, every check passed in all four modes, the recursive goal open (listed in `signoff/pending`) | `2026-12-27-tap-crossings`, `2026-12-26-slew-clean` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 and 16 of 20 on the current RTL; each survivor in the BIST report logic makes `make tap-sim` fail (26 of 30 and 18 of 20 before the mends of the TAP crossings) | commit `3feab0a` (`signoff run --only lock,design,bench,mutants,coverage`), `2026-12-26-slew-clean` |
+| sign-off | SIGNOFF PASS in all four modes | **not signed off**: no layout of the current RTL is finished (run `2026-12-27-trst-bits` reached the routed repair with setup missed by 37.5 ps); the layout of the RTL before the third TAP mend ended in SIGNOFF FAIL on IR drop (2.4953% on VDD against 2.4) and capture-mode port skew (63.1 ps against 58.8 on 3 of 2,015 registers), with setup +1.8 ps and hold +8.8 ps in all four modes; the layout before the TAP mends ended in SIGNOFF OPEN, every check passed in all four modes, the recursive goal open (listed in `signoff/pending`) | `2026-12-27-trst-bits`, `2026-12-27-tap-crossings`, `2026-12-26-slew-clean` |
 
 How closure went is summarized in [Floorplan, Closure](doc/floorplan.rst#closure): each class of check from the first full pass to sign-off, with the run that closed it, the fix at its cause and its margin.
 
@@ -65,7 +67,7 @@ The project needs the installed `signoff` command, Yosys (with `read_slang`), Op
 | `make place` | synthesis, floorplan, placement and timing repair |
 | `make signoff` | the whole flow to GDS from a clean checkout, then the full sign-off run (`SIGNOFF_FLAGS`, default `--record`; a release run sets `--release`, which judges the figures against `runs/signoff.csv` instead) and the project's own scripts (floorplan and layout targets, clock report, scan-chain definition, scan shift simulation, four-state reset simulation, the hand-off views and their check) |
 | `make eco`, `make signoff FINISH_FROM=route` | the routed repair stage (a threshold voltage swap on failing paths, clock tree balance scored on the nearly failing paths, slew, load and hold repair on extracted parasitics, buffers at the drivers of nets still over the slew limit, split clock leaves, useful skew that delays the clock of failing capture registers off the port paths, a second slew and hold round on the first round's extraction, a third round with strong buffers at the drivers of slow nets on failing paths, useful skew down to 10 ps of slack, sizing, pin swaps and hold repair, each round routing only the changed nets and each extraction made on a copy of the database by a process of its own, then the swap again, and last an SLVT swap of the registers on paths within 10 ps of failing), which stage `eco_clean` follows; and a whole run that finishes from the routed design instead |
-| `make eco_clean` | the cleanup after the routed repair, on the routed repair's extraction: every net over 0.85 of the 320 ps slew limit gets a strong buffer at its driver, after a buffer for each group of loads within 40 um where it has more than eight; each round also mends slow wires on the paths within 5 ps of failing: where a load pin on such a path reads over 120 ps, a buffer that alone loads its input net moves to the centre of its loads if they spread wider than the move, and another driver that is not a strong buffer gets a BUFx6f beside it; each round also holds the `clk` registers on port paths, as capture mode traces them, to the port skew window less 10 ps, moving a late one to a nearby earlier leaf and giving an early one tree buffers of its own, where setup allows; only the new and moved cells are legalized, and their nets are routed again with the nets of the router violations that the routed repair's last route left, their wires destroyed; each round is extracted by a process of its own, further rounds (three at most) take the nets still over 0.9 of the limit and the slow wires left, and the stage fails on any router violation or slow net left, or on a port register more than 56.8 ps from the mean; stage `eco_hold` follows it. A route that stops on a pin without access point makes this stage and `make eco` stop and run again in a new session (at most eight times), which destroys the wires of the pin's net before that round's route |
+| `make eco_clean` | the cleanup after the routed repair, on the routed repair's extraction: every net over 0.85 of the 320 ps slew limit gets a strong buffer at its driver, after a buffer for each group of loads within 40 um where it has more than eight; each round also mends slow wires on the paths within 5 ps of failing: where a load pin on such a path reads over 120 ps, a strong driver whose loads lie far and spread gets a BUFx6f at their centre, and any weaker driver gets one beside it; each round also holds the `clk` registers on port paths, as capture mode traces them, to the port skew window less 10 ps, moving a late one to a nearby earlier leaf and giving an early one tree buffers of its own, where setup allows; only the new cells are legalized, and their nets are routed again with the nets of the router violations that the routed repair's last route left, their wires destroyed; each round is extracted by a process of its own, further rounds (three at most) take the nets still over 0.9 of the limit and the slow wires left, and the stage fails on any router violation or slow net left, or on a port register more than 56.8 ps from the mean; stage `eco_hold` follows it. A route that stops on a pin without access point makes this stage and `make eco` stop and run again in a new session (at most eight times), which destroys the wires of the pin's net before that round's route |
 | `make eco_hold` | hold repair after the cleanup, on its extraction, with the routed repair's margin and reset port constraints: only the new and resized cells are legalized and their nets routed again, a second round works on the first one's extraction, and the stage fails if hold is still missed; like the cleanup it runs again in a new session after a pin without access point; the finish stage starts from it |
 | `make views` | the hand-off views in `build/nhr/views/`: GDS, LEF abstract, netlist, SPEF and Liberty at SS and FF (one Liberty session a corner), an SDC for each mode that reads on its own, the scan-chain definition, the BIST note and a `MANIFEST` with the commit, the run name (`RUN=`), and the size and sha256 of each file. The SDC is written from `constraints/` with the port delays as numbers, each `-max` delay holding the SS clock arrival and each `-min` delay the FF one, for setup at SS and hold at FF |
 | `make check-views` | reads each view back in a session of its own: the LEF against the die outline, pin sides and order, supply straps and obstructions, each Liberty in OpenSTA and Yosys against the netlist's ports, and each SDC alone with the netlist, the kit's Liberty and the SPEF (no unmatched object, no unconstrained endpoint, setup at SS and hold at FF within 1 ps of the sign-off's figures); then the bad views in `tests/cases/` must fail |
