@@ -155,8 +155,9 @@ rails' start. The worst cells stand at the rails' west end, beside tree and wire
 15. Straps that meet both ends of the rows in each 8-wide channel are the mend, and they need a new layout. Sign-off's
 own drop script on a copy of that layout with the grid rebuilt at an M5 pitch of 2.7 read 1.54%, so the grid now
 has M5 at that pitch. The trial run ``2026-12-27-m5-half-pitch`` took the same RTL to global route with it: 2% fewer
-routing resources (6.6% on M5), no overflow, and setup and hold met after the global route's repair. No layout with
-this grid has been routed in detail or signed off yet. Each macro has a grid of its own that joins its M4 supply rails to the M5 straps passing over it. The M6 to M7 and M8 to M9 via arrays use a cut pitch of 0.078 and 0.114, because the tool's default arrays break the kit's cut spacing there.
+routing resources (6.6% on M5), no overflow, and setup and hold met after the global route's repair. Run
+``2026-12-27-trst-bits`` routed a layout with it in detail with no violation (57 minutes at 12 threads), but stopped
+before the finish, so the drop of this grid has not been measured on a routed layout or signed off. Each macro has a grid of its own that joins its M4 supply rails to the M5 straps passing over it. The M6 to M7 and M8 to M9 via arrays use a cut pitch of 0.078 and 0.114, because the tool's default arrays break the kit's cut spacing there.
 
 Constraints at the ports
 ------------------------
