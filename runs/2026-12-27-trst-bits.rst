@@ -141,7 +141,13 @@ second round read the worst path at -136.5 ps, on the net that the first round h
    eco_clean: _062283_ at 298.8 ps on u_updater.slot_head_copy[34]_reg/D (-136.5 ps): a strong buffer at the centre of 10 loads, 12.9 um from eco_clean_drive_1_313108
 
 The new BUFx6f was legalized 12.9 um from the centre of the ten loads and read 298.8 ps of slew at them, against
-153.2 ps from the old driver. The cause was not found in this session. The second round routed clean, and the
+153.2 ps from the old driver. A probe on the routed repair's database, which made this one mend alone and timed it
+with global-route parasitics, shows why the centre is a poor place. The loads lie in two clusters, three beside the
+driver at (111.2, 116.0) to (116.3, 90.0) and seven 40 to 60 um south of it at (123.0, 57.4) to (139.6, 95.7). Their
+centre, (126.9, 79.4), lies between the clusters, and the buffer went to (114.0, 79.7), so every load got a long
+wire. The probe read 76 to 83 ps at the loads with global-route parasitics, against 115 to 168 ps before, but the
+extraction after the detailed route read 298.8 ps, so the estimate does not show the routed wire. A mend that groups
+the loads by place, as the slew repair does, and leaves the near group on its driver, is the next candidate. The second round routed clean, and the
 third round read -311.6 ps, with 638.5 ps of slew on ``_065012_``, a net that the second round had given a buffer
 at its centre. The port register mends went wrong as well. ``slot_head_copy[12]``, moved in the second round to a
 leaf 38.1 um away and planned 18.5 ps earlier, read 67.7 ps after the mean in the third, against 51.7 ps before
